@@ -1,0 +1,463 @@
+Shuksan-CE interface
+====================
+
+Shuksan-CE estimates the uplink channel of a 15 MHz NR carrier at 30 kHz
+spacing from single-symbol type 1 DMRS, for four receive antennas and four
+ports. This document gives what is seen at the ports of the top level
+``shuksan_ce`` and of the antenna partition ``ce_antenna``, and the
+registers. The data path and its arithmetic are in the Shuksan-CE plan.
+
+All signals are active high unless their name ends in ``_n``. A transfer on
+a valid/ready pair happens in a cycle in which both are high. A pulse is high
+for exactly one cycle.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 14 50
+
+   * - Port
+     - Dir
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     -
+     - Core clock, 140 MHz.
+   * - ``core_rst_n``
+     - in
+     - async
+     - Core reset, active low, asserted asynchronously.
+   * - ``ring_clk``
+     - in
+     -
+     - Ring clock, 25 MHz, asynchronous to ``core_clk``.
+   * - ``ring_rst_n``
+     - in
+     - async
+     - Ring reset, active low, asserted asynchronously.
+   * - ``tone0_valid`` to ``tone3_valid``
+     - in
+     - core
+     - One tone of antenna 0 to 3 is present.
+   * - ``tone0_data[23:0]`` to ``tone3_data[23:0]``
+     - in
+     - core
+     - Tone sample, I in bits 23:12 and Q in bits 11:0, two's complement.
+   * - ``tone_start``
+     - in
+     - core
+     - Symbol header pulse. Starts the ingest of one DMRS symbol on all
+       four antennas.
+   * - ``tone_slot[4:0]``
+     - in
+     - core
+     - Slot number within the frame (0 to 19), sampled with ``tone_start``.
+   * - ``tone_symbol[3:0]``
+     - in
+     - core
+     - OFDM symbol number within the slot (0 to 13), sampled with
+       ``tone_start``.
+   * - ``est_valid``
+     - out
+     - core
+     - An estimate transfer is offered.
+   * - ``est_ready``
+     - in
+     - core
+     - The equalizer accepts the transfer.
+   * - ``est_data[63:0]``
+     - out
+     - core
+     - Estimates of subcarrier 2m (bits 31:0) and 2m+1 (bits 63:32). Each
+       half has I in its upper 16 bits and Q in its lower 16 bits.
+   * - ``est_antenna[1:0]``
+     - out
+     - core
+     - Receive antenna of the stream.
+   * - ``est_port[1:0]``
+     - out
+     - core
+     - DMRS port of the stream.
+   * - ``est_index[7:0]``
+     - out
+     - core
+     - Subcarrier pair index m, 0 to 227.
+   * - ``est_last``
+     - out
+     - core
+     - Last transfer of a stream (m = 227).
+   * - ``ring_in_valid``, ``ring_in_data[15:0]``
+     - in
+     - ring
+     - Ring flits from the previous node.
+   * - ``ring_out_valid``, ``ring_out_data[15:0]``
+     - out
+     - ring
+     - Ring flits to the next node.
+   * - ``test_mode``
+     - in
+     - static
+     - Test mode. Bypasses the reset synchronizers.
+   * - ``scan_en``
+     - in
+     - static
+     - Scan shift enable.
+   * - ``scan_in[23:0]``, ``scan_out[23:0]``
+     - in, out
+     - scan
+     - Scan chains. Chains 0 to 15 run through the partitions (chains
+       4a to 4a+3 through ``u_ant``\ a), chains 16 to 22 through the top's
+       ``core_clk`` registers and chain 23 through its ``ring_clk``
+       registers.
+
+The tone and estimate ports are on the south edge, in the order antennas 0
+to 3 from west to east, then the estimate bus and its handshake. The ring and
+test ports are on the west edge.
+
+Tone contract
+-------------
+
+A symbol starts with a ``tone_start`` pulse that carries ``tone_slot`` and
+``tone_symbol``. On each antenna the 456 tones of the symbol follow in
+subcarrier order k = 0 to 455, at most one a cycle, with any gaps. The
+antennas are independent of each other. The contract has three rules:
+
+* Lead. The first tone of each antenna comes at least 16 cycles after the
+  ``tone_start`` pulse. A tone exactly 16 cycles after it is legal.
+* Span. The last tone of every antenna comes at most 5,000 cycles after the
+  first tone of the symbol on any antenna.
+* Spacing. Consecutive ``tone_start`` pulses are at least 12,500 cycles
+  apart.
+
+A symbol is either accepted on all four antennas or dropped on all four.
+At ``tone_start`` the top accepts the symbol only if every partition has its
+two ingest buffers free and one of the two symbol contexts is free. Otherwise
+the symbol is dropped whole, its tones are ignored, and the sticky flag
+``overrun`` is set. Spacing violations and long ``est_ready`` stalls show in
+this way.
+
+An accepted symbol's ingest stays open until every antenna has received its
+456 tones. It is then committed, and the partitions start transforming. The
+ingest is instead closed and the symbol discarded on all four antennas,
+with no estimate of it leaving the block, in each of these cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
+
+   * - Case
+     - Sticky flag
+   * - A tone arrives less than 16 cycles after ``tone_start``.
+     - ``lead``
+   * - 5,000 cycles pass after the symbol's first tone before all tones
+       have arrived.
+     - ``discard``
+   * - A new ``tone_start`` arrives while the ingest is open. The new
+       symbol is then decided as usual.
+     - ``discard``
+
+Tones that arrive while no ingest is open on their antenna, including a
+457th tone, are ignored and set the sticky flag ``stray``, except the tones
+of a dropped symbol, which are ignored silently. Tones are ignored while
+``core_rst_n`` is asserted or its synchronized release is pending.
+
+Estimate output
+---------------
+
+For every committed symbol the block sends one stream of 228 transfers for
+each antenna and each enabled port, in port-major order: port 0 of antennas 0
+to 3, then port 1, port 2 and port 3. Ports disabled in the symbol's context
+are skipped. Within a stream ``est_index`` counts 0 to 227 and ``est_last``
+marks index 227. Streams of one symbol never interleave, and all streams of
+a symbol leave before any stream of the next.
+
+``est_valid`` stays high with stable data until the transfer is taken.
+``est_ready`` may fall for any number of cycles at any point, and no estimate
+is lost or repeated. A stall longer than about 4,000 cycles holds the
+partitions' banks, so that later symbols may be dropped with ``overrun``.
+
+With no backpressure the last estimate of a symbol leaves at most 14,500
+cycles after the last tone of the symbol, and the block sustains one symbol
+every 12,500 cycles.
+
+Ring
+----
+
+The ring carries 16-bit flits on ``ring_clk``. A packet is a run of
+consecutive cycles with ``ring_in_valid`` high, and packets are separated by
+at least one idle cycle. The first flit is the header.
+
+.. list-table:: Header flit
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:12
+     - Destination node
+   * - 11:8
+     - Source node
+   * - 7:6
+     - Kind: 0 read request, 1 write request, 2 response, 3 error response
+   * - 5:0
+     - Zero
+
+.. list-table:: Packets
+   :header-rows: 1
+
+   * - Packet
+     - Flits
+   * - Read request
+     - header, address
+   * - Write request
+     - header, address, data bits 31:16, data bits 15:0
+   * - Response
+     - header, data bits 31:16, data bits 15:0
+
+This block is node 1 (parameter ``NODE_ID``). A packet for another node
+leaves on ``ring_out`` unchanged one cycle after it arrived. A packet for
+this node is taken off the ring, and the node answers every request with a
+response, or with an error response, addressed to the request's source node.
+The data of a write response is zero, and so is that of an error response.
+A request of the wrong length gets an error response. A response addressed to
+this node is dropped.
+
+The ring carries one request at a time. The master sends no packet, to any
+node, until the response to its previous request has come back. Under this
+rule nothing passes through the node while it answers. If flits arrive while
+the node is sending a response, they are dropped, and the response is sent
+whole.
+
+A response leaves 2 to about 12 ring cycles after the last flit of the
+request, depending on the phase of the two clocks. A write to
+``CRB_OFFSET`` takes about 60 core cycles more.
+
+Registers
+---------
+
+Registers are 32 bits wide and live in the core domain. Unused bits read as
+zero and ignore writes. An access to an unmapped address gets an error
+response and changes nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 12 52
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x5CE0_0001
+     - Block identifier.
+   * - 0x0001
+     - ``DMRS_ID``
+     - RW
+     - 0
+     - [15:0] N_ID, [16] n_SCID.
+   * - 0x0002
+     - ``CRB_OFFSET``
+     - RW
+     - 0
+     - [8:0] common resource block of the carrier's first subcarrier.
+   * - 0x0003
+     - ``PORT_ENABLE``
+     - RW
+     - 0xF
+     - [3:0] one bit per DMRS port.
+   * - 0x0004
+     - ``WINDOW``
+     - RW
+     - 0x4008
+     - [6:0] pre, [15:8] post. A write with pre + post above 128 or post
+       of zero gets an error response and changes nothing.
+   * - 0x0005
+     - ``THRESHOLD0``
+     - RW
+     - 0
+     - [15:0] first delay-spread threshold.
+   * - 0x0006
+     - ``THRESHOLD1``
+     - RW
+     - 0
+     - [15:0] second delay-spread threshold.
+   * - 0x0007
+     - ``THRESHOLD2``
+     - RW
+     - 0
+     - [15:0] third delay-spread threshold.
+   * - 0x0008
+     - ``TABLE_CONTROL``
+     - RW
+     - 0
+     - [0] select for the next symbol (RO), [1] swap pending (RO), [2]
+       table 0 in use (RO), [3] table 1 in use (RO). Writing 1 to [8]
+       requests a swap.
+   * - 0x0009
+     - ``STATUS``
+     - W1C
+     - 0
+     - Sticky flags: [0] overrun, [1] discard, [2] lead, [3] stray.
+   * - 0x000A
+     - ``CLASS``
+     - RO
+     - 0
+     - [1:0] class of the last decided symbol, [8] a class has been decided.
+   * - 0x000B
+     - ``TABLE_HIGH``
+     - RW
+     - 0
+     - [31:0] bits 63:32 of a coefficient word, for table writes and reads.
+   * - 0x000C
+     - ``SYMBOLS``
+     - RO
+     - 0
+     - [15:0] symbols accepted, [31:16] symbols dropped, both wrapping.
+   * - 0x1000 to 0x10FF
+     - ``TABLE0``
+     - RW
+     - none
+     - Coefficient table 0, word (address bits 7:0).
+   * - 0x1100 to 0x11FF
+     - ``TABLE1``
+     - RW
+     - none
+     - Coefficient table 1, word (address bits 7:0).
+
+A table write stores ``TABLE_HIGH`` in bits 63:32 and the written data in
+bits 31:0 of the word. It is refused with an error response while the table
+is in use, that is while any accepted symbol that selects it has estimates
+still to leave the interpolator. A table read returns bits 31:0 and loads
+bits 63:32 into ``TABLE_HIGH``. Table reads are always allowed. An access to
+a table waits while the interpolator loads coefficients from it.
+
+Register writes take effect from the next ``tone_start``, because each
+symbol uses the context latched at its header. A write and a ``tone_start``
+in the same cycle leave the symbol with the old value. A swap request
+toggles the select for the next symbol and sets swap pending, which clears
+when a ``tone_start`` latches the new select. Two swap requests before the
+next ``tone_start`` cancel each other.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain. Each partition synchronizes its own copy of
+``core_rst_n``. Both resets must stay asserted for at least 160 ns (four
+``ring_clk`` periods), alone or together, and must be released for at least
+one ``ring_clk`` cycle before being asserted again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n`` alone
+     - Clears all core logic: symbol contexts, ingest, transforms, streams,
+       the interpolator, registers and flags. Symbols in flight are lost.
+       The tables keep their contents. ``est_valid`` is low from the first
+       cycle of the reset. The ring side goes on forwarding packets for
+       other nodes and answers every request to this node with an error
+       response, from the reset until eight ``ring_clk`` cycles after its
+       release.
+   * - ``ring_rst_n`` alone
+     - Clears the ring node. ``ring_out_valid`` is low. The core side
+       abandons a register access that it has not yet performed. An access
+       is performed whole or not at all. No response is sent for a request
+       that arrived before or during the reset.
+   * - Both
+     - Both of the above.
+
+After a reset the node starts on a packet boundary, ignoring the rest of a
+packet that was arriving when the reset was released. A tone in the first
+cycle after the synchronized core reset is released is taken, and a request
+that starts in the first ring cycle after the synchronized ring reset is
+released is answered.
+
+Partition ports
+---------------
+
+Every partition port is registered inside the partition, and the top places
+a register near each partition pin. The ``sym_`` and ``cfg_`` inputs come
+from the same top register stage, so they arrive together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - Port
+     - Dir
+     - Description
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - Core clock and raw core reset.
+   * - ``test_mode``, ``scan_en``
+     - in
+     - Test controls.
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - Four scan chains.
+   * - ``tone_valid``, ``tone_data[23:0]``
+     - in
+     - The antenna's tones, as at the top's pins, three cycles later.
+   * - ``sym_start``
+     - in
+     - Pulse. A symbol header has been decided.
+   * - ``sym_accept``
+     - in
+     - With ``sym_start``: 1 if the symbol is accepted.
+   * - ``sym_gold_x1[30:0]``, ``sym_gold_x2[30:0]``
+     - in
+     - With ``sym_start``: the Gold sequence registers at the symbol's
+       first reference bit (the plan, Reference sequence).
+   * - ``cfg_port_enable[3:0]``, ``cfg_window_pre[6:0]``,
+       ``cfg_window_post[7:0]``
+     - in
+     - The context of the symbol being started, valid with ``sym_start``
+       and held until the next ``sym_start``.
+   * - ``sym_commit``
+     - in
+     - Pulse. All four ingests of the open symbol are complete. The
+       partition may start S1.
+   * - ``sym_discard``
+     - in
+     - Pulse. The open ingest is closed. Its tones are discarded and its
+       buffers released.
+   * - ``stat_ingest_ready``
+     - out
+     - Level. No ingest is open, and I0 and I1 are free for a new symbol.
+   * - ``stat_ingest_done``
+     - out
+     - Pulse. The open ingest has received its 456th tone.
+   * - ``stat_port_ready[3:0]``
+     - out
+     - Level, one bit per port. The port's forward transform has finished
+       and its stream has not yet been requested.
+   * - ``cir_valid``, ``cir_comb``, ``cir_index[7:0]``, ``cir_data[31:0]``,
+       ``cir_last``
+     - out
+     - One channel impulse response tap each cycle with ``cir_valid``,
+       from the last stage of each inverse transform: the comb, the delay
+       index n (0 to 255, natural order) and the sample. ``cir_last`` marks
+       the last tap of comb 1. There is no ready.
+   * - ``rd_request``, ``rd_port[1:0]``
+     - in
+     - Pulse with the port. Starts the stream of that port, which must be
+       ready.
+   * - ``rd_credit``
+     - in
+     - Pulse. Allows one more word of the current stream.
+   * - ``rd_valid``, ``rd_data[31:0]``, ``rd_last``
+     - out
+     - Stream words X(m) for m = 0 to 227, one for each credit, with
+       ``rd_last`` on m = 227.
+
+The partition holds at most two symbols: one being ingested or waiting for
+its transforms, and one being transformed or streamed. It ignores tones while
+no ingest is open. Its credit count starts at zero at each ``rd_request``,
+and the top grants at most 228 credits a stream.
