@@ -44,7 +44,7 @@ written sat16.
    * - Tone I and Q
      - 12-bit signed
    * - Despread sample I and Q
-     - 13-bit signed, stored sign-extended to 16 bits
+     - -4,096 to 4,096, stored sign-extended to 16 bits
    * - Transform samples, impulse response taps and estimates
      - 16-bit signed
    * - Twiddle factors
@@ -97,8 +97,9 @@ jQ by sqrt(2) times the conjugate of the reference:
     I' = a I + b Q
     Q' = a Q - b I
 
-This is one adder or subtractor for each component, and the result is exact
-in 13 bits. The sqrt(2) gain is taken into the transform scaling below. The
+This is one adder or subtractor for each component. The result lies from
+-4,096 to 4,096, so it needs 14 bits, because I = Q = -2,048 with a = b = -1
+gives 4,096. The sqrt(2) gain is taken into the transform scaling below. The
 sample is written to address m of I0 or I1.
 
 Transform
@@ -148,8 +149,7 @@ by 2^(t+1), so by the Cauchy-Schwarz inequality it is bounded by that norm,
 below 32,767.
 
 The complete chain maps a noise-free tone y = H r to the estimate X = H /
-sqrt(2) in the same units. Rounding adds about 0.6 LSB of noise at the
-output.
+sqrt(2) in the same units.
 
 Window
 ------
@@ -219,16 +219,185 @@ sees it.
 Delay-spread estimator
 ----------------------
 
-``ce_dse`` has one lane for each partition. A lane accumulates, over the
-taps of both combs that lie in the window of an enabled port, the tap power
-and the power weighted by the tap's delay and by its squared delay. The
-delay d of a tap is its offset from the port's position, from -pre to post -
-1. After the last tap of all four partitions the estimator compares the
-delay spread against ``THRESHOLD0`` to ``THRESHOLD2``, and the class is the
-number of thresholds exceeded. Its products use the logarithmic multiplier of
-"Design of Low-Power Approximate Logarithmic Multipliers with Improved
-Accuracy" (section 3, Algorithm 1), because only a class index depends on
-them.
+``ce_dse`` estimates the rms delay spread of a symbol's channel from the
+impulse response taps that the four partitions send on their ``cir_`` ports,
+and gives a coefficient class from 0 to 3. The class is the number of the
+thresholds ``THRESHOLD0`` to ``THRESHOLD2`` that the spread exceeds, whatever
+their order. The estimator has one lane for each partition, and each lane
+takes one tap a cycle with no ready. The lanes add into three accumulators:
+the power P0, the power weighted by the delay P1, and the power weighted by
+the squared delay P2, over both combs and the windows of the enabled ports.
+The spread is then compared with each threshold without a divider. Every
+product uses the approximate multiplier below, because only a class index
+depends on it, and the reference model's ``dse_class`` computes the same
+class bit for bit.
+
+Approximate multiplier
+~~~~~~~~~~~~~~~~~~~~~~
+
+``ce_logmul`` is the multiplier of "Design of Low-Power Approximate
+Logarithmic Multipliers with Improved Accuracy", section 3, Algorithm 1,
+with an exact final adder, for two unsigned operands of WIDTH bits. With
+A = 2^k1 + q1 and B = 2^k2 + q2, where q1 < 2^k1 and q2 < 2^k2, it gives
+
+    L(A, B) = 2^(k1 + k2) + 2^k1 q2 + 2^k2 q1 + 2^(m1 + m2 + 1)
+
+where 2^m1 and 2^m2 are the leading ones of q1 and q2. Only the product q1
+q2 is approximated. The zero flags of the priority encoders make L(A, B)
+zero when A or B is zero, and remove the last term when q1 or q2 is zero,
+where q1 q2 is zero exactly. The result has 2 WIDTH bits. It differs from
+the exact product by 2^(m1 + m2) (2 - x1 x2) with 1 <= x1 x2 < 4, a relative
+error between -1/8 and +1/9. Every product below except the tap power has
+operands with a known leading one, so that 2^(k1 + k2) <= L(A, B) <
+2^(k1 + k2 + 2) and a product is renormalized by a choice of two positions.
+
+Tap arithmetic
+~~~~~~~~~~~~~~
+
+A tap of comb c at delay index n (0 to 255) with the 16-bit samples I and Q
+is taken through the steps below. All quantities are integers, and floor()
+rounds towards minus infinity.
+
+1. Window. For j = 0 and 1, with r = n xor 128 j, the tap lies in the window
+   of port 2c + j if that port is enabled and r < post or 255 - r < pre. Its
+   delay is d = r for r < 128 and d = r - 256 otherwise, from -pre to
+   post - 1. Since pre + post <= 128, at most one port holds the tap. Port
+   2c would take it if both did. A tap in no window is not counted.
+2. Magnitudes. a = I for I >= 0 and a = -I - 1 otherwise, which is the ones'
+   complement in 15 bits, and b likewise from Q. A tap with (a or b) < 16 is
+   not counted.
+3. Common shift. s = floor(log2(a or b)) - 4, from 0 to 10, and a' =
+   floor(a / 2^s) and b' = floor(b / 2^s), of 5 bits each.
+4. Power. u = L(a', a') + L(b', b') with WIDTH 5, from 256 to 1,728. With h
+   = floor(log2 u), the power mantissa is m0 = floor(u / 2^(h - 5)), from 32
+   to 63, and its exponent is X0 = 2 s + h - 5.
+5. Delay. For d other than 0, k = floor(log2 abs(d)) and md = abs(d) 2^(6 - k),
+   from 64 to 127, which is exact.
+6. Weighted powers. v = L(m0, md) with WIDTH 7, h1 = floor(log2 v), which is
+   11 or 12, m1 = floor(v / 2^(h1 - 5)) and X1 = X0 + k + h1 - 11. Then w =
+   L(m1, md), h2 = floor(log2 w), m2 = floor(w / 2^(h2 - 5)) and X2 = X1 + k
+   + h2 - 11.
+7. Terms. C0 = floor(m0 2^(X0 - 8)), C1 = sign(d) floor(m1 2^(X1 - 14)) and
+   C2 = floor(m2 2^(X2 - 20)). C1 and C2 are zero for d = 0.
+
+The tap's power is about m0 2^X0, and m1 2^X1 and m2 2^X2 are about that
+power times abs(d) and times d^2.
+
+Accumulators
+~~~~~~~~~~~~
+
+The terms of the counted taps of a symbol, on both combs and all four lanes,
+are summed in any order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Accumulator
+     - Sum
+     - Format
+     - Weight of the LSB
+   * - A0
+     - C0
+     - 26 bits, modulo 2^26
+     - 2^8 power
+   * - A1
+     - C1
+     - 28-bit two's complement, modulo 2^28
+     - 2^14 power times taps
+   * - A2
+     - C2
+     - 28 bits, modulo 2^28
+     - 2^20 power times square taps
+
+The Transform section bounds the power of one comb's impulse response by
+956,301,312. Since L overestimates by at most 1/9 and abs(d) <= 127, the
+accumulators then stay within A0 < 2^25, abs(A1) < 2^27 and A2 < 2^28 and never
+wrap. Taps beyond that bound wrap them and give an undefined class.
+
+Decision
+~~~~~~~~
+
+A threshold T is exceeded when 64 tau^2 > T, where tau is the rms delay
+spread in delay taps. That is 2^6 (P0 P2 - P1^2) > T P0^2, or in the
+accumulators 2^18 (A0 A2 - A1^2) > T A0^2, and it is evaluated with 8-bit
+mantissas. For x > 0 let g(x) = floor(log2 x) - 7 and m(x) = floor(x /
+2^g(x)), a left shift when g(x) < 0, and let F(p, e) = floor(p 2^min(e,
+10)). With B1 = A1 for A1 >= 0 and B1 = -A1 - 1 otherwise, and every L of
+WIDTH 8:
+
+    X = F(L(m(A0), m(A2)), g(A2) - g(A0) + 4), or 0 if A2 = 0
+    Y = F(L(m(B1), m(B1)), 2 g(B1) - 2 g(A0) + 4), or 0 if B1 = 0
+    D = X - Y
+    S = L(m(A0), m(A0))
+    Z = F(L(m(T), m(S)), g(T) + g(S) - 14), or 0 if T = 0
+
+The threshold is exceeded if D > Z. D and Z are the two sides of the
+comparison divided by 2^(2 g(A0) + 14). A counted tap has C1 < 8 C0 and C2 <
+16 C0, so for accumulators within the bound the exponent of F never exceeds
+10. If A0 = 0 the class is 0.
+
+Threshold units
+~~~~~~~~~~~~~~~
+
+``THRESHOLDn`` is the square of the rms delay spread in units of 1/64 square
+delay taps, T = 64 tau^2. A delay tap is 1 / (256 x 60 kHz) = 65.1 ns, so a
+spread of tau_ns nanoseconds needs T = 64 (tau_ns / 65.1)^2, about tau_ns^2
+/ 66.2. The largest value, 65,535, is a spread of 32 taps (2.08 us).
+
+.. list-table::
+   :header-rows: 1
+
+   * - rms delay spread
+     - ``THRESHOLDn``
+   * - 30 ns
+     - 14
+   * - 100 ns
+     - 151
+   * - 300 ns
+     - 1,359
+   * - 1,000 ns
+     - 15,100
+
+The estimate is the spread of the taps inside the port windows, and it is
+larger than the channel's own spread. The 28 empty points at the band edge
+spread every path over its neighbouring taps, the noise of every tap in a
+window adds in proportion to d^2, and a wider window collects more of both.
+Thresholds are therefore chosen for the window in use, for example with the
+model's ``dse_class`` on channels of the wanted spreads.
+
+The approximate products add their own error. In the model's tests, two
+equal taps D apart, whose spread is D / 2, are classed between 0.75 D / 2 and
+1.3 D / 2. P0 P2 and P1^2 come from different products, so the difference
+loses accuracy when the mean delay is large compared with the spread. A
+single tap at delay d0 reads as a spread of up to d0^2 / 8 square taps
+(model test ``test_single_tap_away_from_the_port_reads_as_a_spread``), and a
+class is therefore reliable only while the channel's mean delay stays near
+the port's position.
+
+Sequence
+~~~~~~~~
+
+``start``, given at the commit of a symbol, clears the accumulators and arms
+the four lanes. The symbol's port enables, window and thresholds are held
+from then until ``class_valid``. A lane counts taps only while it is armed, and
+its ``cir_last`` tap disarms it, so taps that arrive at other times are
+ignored. When all four lanes are disarmed and their pipelines are empty, the
+three accumulators are normalized in place in 27 cycles, and the decision
+takes 10 cycles on one shared L of WIDTH 8, which forms all six products.
+``class_valid`` and ``class_index`` then come in the 44th cycle after the
+cycle of the last ``cir_last``, within the limit of 64.
+
+A tap reaches the accumulators 6 cycles after it arrives, so a start must
+come at least 6 cycles after the last counted tap. An earlier start may
+count that tap into the new symbol. A start during an estimate abandons it
+without ``class_valid``. Neither happens
+in operation, because a commit follows the previous symbol's last tap by
+thousands of cycles.
+
+The lanes, sums, accumulators and decision run on a clock from
+``ce_clock_gate``, with its test enable on ``scan_en``, which is enabled by
+a start, by taps in flight and during the normalization and the decision.
+The sequence and the outputs run on ``core_clk``.
 
 Interpolator
 ------------
