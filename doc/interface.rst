@@ -230,9 +230,14 @@ rule nothing passes through the node while it answers. If flits arrive while
 the node is sending a response, they are dropped, and the response is sent
 whole.
 
-A response leaves 2 to about 12 ring cycles after the last flit of the
-request, depending on the phase of the two clocks. A write to
-``CRB_OFFSET`` takes about 60 core cycles more.
+A request is decided in the idle cycle that ends its packet. An error
+response leaves 3 ring cycles after the last flit of the request, and a
+register access is answered after 7 to 10 ring cycles, depending on the
+phase of the two clocks. A write to ``CRB_OFFSET`` takes about 16 core cycles
+more, and a table access waits while the interpolator loads coefficients. A
+request for this node that arrives while an earlier one is still open is
+dropped without a response, and packets for other nodes are forwarded as
+usual meanwhile.
 
 Registers
 ---------

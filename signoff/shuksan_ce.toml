@@ -1,0 +1,50 @@
+include = "signoff/shuksan_ce.limits.toml"
+design = "designs/shuksan_ce.json"
+
+[files]
+synth = "build/shuksan_ce/results/1_2_yosys.v"
+odb = "build/shuksan_ce/results/6_final.odb"
+gds = "build/shuksan_ce/results/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "ce_antenna"
+lef = "build/ce_antenna/views/ce_antenna.lef"
+gds = "build/ce_antenna/results/6_final.gds"
+lib = { slow = "build/ce_antenna/views/ce_antenna_slow.lib", typical = "build/ce_antenna/views/ce_antenna_typ.lib", fast = "build/ce_antenna/views/ce_antenna_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/shuksan_ce.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shuksan_ce.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/shuksan_ce.capture.sdc"]
+
+# test modes bypass the reset synchronizers, so the raw resets reach the flops
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizers for scan"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "raw resets, each released through a two-flop synchronizer in its own domain"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis"
