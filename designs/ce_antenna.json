@@ -68,11 +68,15 @@
     "instance": "dut.u_ant0",
     "plusargs": [
       "+test=workload",
-      "+test=stalls",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
       "+test=enables",
-      "+test=registers",
-      "+test=resets",
-      "+test=broken",
+      "+test=registers +seed=1",
+      "+test=registers +seed=2",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=broken +seed=1",
+      "+test=broken +seed=2",
       "+test=ring"
     ]
   },

@@ -160,8 +160,11 @@ with no estimate of it leaving the block, in each of these cases:
      - ``discard``
 
 Tones that arrive while no ingest is open on their antenna, including a
-457th tone, are ignored and set the sticky flag ``stray``, except the tones
-of a dropped symbol, which are ignored silently. Tones are ignored while
+457th tone and the later tones of a discarded symbol, are ignored and set the
+sticky flag ``stray``. The tones of a dropped symbol are ignored silently.
+A last tone exactly 5,000 cycles after the first is kept. If the last
+expected tone and a new ``tone_start`` arrive in the same cycle, the open
+symbol is committed, not discarded. Tones are ignored while
 ``core_rst_n`` is asserted or its synchronized release is pending.
 
 Estimate output
@@ -409,7 +412,8 @@ from the same top register stage, so they arrive together.
      - Four scan chains.
    * - ``tone_valid``, ``tone_data[23:0]``
      - in
-     - The antenna's tones, as at the top's pins, three cycles later.
+     - The antenna's tones, as at the top's pins, two cycles later.
+       The partition's input register adds the third.
    * - ``sym_start``
      - in
      - Pulse. A symbol header has been decided.

@@ -1,0 +1,1708 @@
+`timescale 1ns/1ps
+
+module shuksan_ce_tb;
+
+  import ce_pkg::TAPS;
+
+  localparam int NODE = 1;
+  localparam int TONES = 456;
+  localparam int PAIRS = 228;
+  localparam int MAX_SYMBOLS = 32;
+  localparam int SPACING = 12500;
+  localparam int SPAN = 5000;
+  localparam int LEAD = 16;
+  localparam real RING_PERIOD = 40.0;
+  localparam real RESET_MIN = 160.0;
+
+  // inputs change this long after the core edge, never at it
+  localparam real DRIVE_DELAY = 0.5;
+
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_DMRS_ID = 16'h0001;
+  localparam logic [15:0] REG_CRB_OFFSET = 16'h0002;
+  localparam logic [15:0] REG_PORT_ENABLE = 16'h0003;
+  localparam logic [15:0] REG_WINDOW = 16'h0004;
+  localparam logic [15:0] REG_THRESHOLD0 = 16'h0005;
+  localparam logic [15:0] REG_THRESHOLD1 = 16'h0006;
+  localparam logic [15:0] REG_THRESHOLD2 = 16'h0007;
+  localparam logic [15:0] REG_TABLE_CONTROL = 16'h0008;
+  localparam logic [15:0] REG_STATUS = 16'h0009;
+  localparam logic [15:0] REG_CLASS = 16'h000A;
+  localparam logic [15:0] REG_TABLE_HIGH = 16'h000B;
+  localparam logic [15:0] REG_SYMBOLS = 16'h000C;
+  localparam logic [31:0] ID_VALUE = 32'h5CE0_0001;
+
+  localparam int STATUS_OVERRUN = 1;
+  localparam int STATUS_DISCARD = 2;
+  localparam int STATUS_LEAD = 4;
+  localparam int STATUS_STRAY = 8;
+
+  localparam int KIND_READ = 0;
+  localparam int KIND_RESPONSE = 2;
+  localparam int KIND_ERROR = 3;
+  localparam int RESULT_FULL = 0;
+  localparam int RESULT_NONE = 2;
+  localparam int RESPONSE_TIMEOUT = 60;
+
+  localparam int READY_HIGH = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_STALLS = 2;
+
+  localparam int ACT_PROGRAM = 0;
+  localparam int ACT_CLASS = 1;
+  localparam int ACT_STATUS = 2;
+  localparam int ACT_JUNK = 3;
+  localparam int ACT_TABLES = 4;
+  localparam int ACT_PASSING = 5;
+
+  // run options
+  string test_name;
+  string case_name;
+  int seed;
+  real core_period;
+  real ring_phase;
+
+  // clocks, resets and ports
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
+
+  logic [3:0] tone_valid = '0;
+  logic [23:0] tone_data [4];
+  logic tone_start = 1'b0;
+  logic [4:0] tone_slot = '0;
+  logic [3:0] tone_symbol = '0;
+
+  logic est_valid;
+  logic est_ready = 1'b1;
+  logic [63:0] est_data;
+  logic [1:0] est_antenna;
+  logic [1:0] est_port;
+  logic [7:0] est_index;
+  logic est_last;
+
+  logic ring_in_valid;
+  logic [15:0] ring_in_data;
+  logic ring_out_valid;
+  logic [15:0] ring_out_data;
+
+  logic [23:0] scan_out;
+
+  shuksan_ce dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .tone0_valid(tone_valid[0]),
+    .tone0_data(tone_data[0]),
+    .tone1_valid(tone_valid[1]),
+    .tone1_data(tone_data[1]),
+    .tone2_valid(tone_valid[2]),
+    .tone2_data(tone_data[2]),
+    .tone3_valid(tone_valid[3]),
+    .tone3_data(tone_data[3]),
+    .tone_start(tone_start),
+    .tone_slot(tone_slot),
+    .tone_symbol(tone_symbol),
+    .est_valid(est_valid),
+    .est_ready(est_ready),
+    .est_data(est_data),
+    .est_antenna(est_antenna),
+    .est_port(est_port),
+    .est_index(est_index),
+    .est_last(est_last),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(24'b0),
+    .scan_out(scan_out)
+  );
+
+  ring_master #(.NODE(NODE)) ring (
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data)
+  );
+
+  // case data
+  logic [31:0] case_info [0:1];
+  logic [31:0] case_params [0:16*MAX_SYMBOLS-1];
+  logic [23:0] case_tones [0:4*TONES*MAX_SYMBOLS-1];
+  logic [63:0] case_estimates [0:16*PAIRS*MAX_SYMBOLS-1];
+  logic [63:0] case_table0 [0:255];
+  logic [63:0] case_table1 [0:255];
+  int symbols;
+  int case_taps;
+
+  // symbol events of a run, with tone offsets counted from the header edge
+  typedef struct {
+    int sym;
+    longint header;
+    logic [3:0][15:0] first;
+    logic [3:0][15:0] last;
+    int omit_antenna;
+    int omit_tone;
+    int extra_antenna;
+    int stop_offset;
+    bit accept;
+    bit estimated;
+    bit check_data;
+    bit programmed;
+    bit released;
+    longint last_tone;
+    longint first_estimate;
+    longint last_estimate;
+    int transfers;
+  } event_t;
+
+  typedef struct {
+    longint at;
+    int kind;
+    int ev;
+    int arg;
+  } action_t;
+
+  event_t events[$];
+  action_t actions[$];
+  int expected[$];
+
+  // register model
+  logic [31:0] mirror [0:12];
+  bit mirror_known [0:12];
+  int select_next;
+  int select_latched;
+  bit loaded [0:1][0:255];
+
+  // core state that a core reset clears
+  int status_expected;
+  int accepted_count;
+  int dropped_count;
+
+  int errors = 0;
+  longint cycle = 0;
+  longint budget_cycles;
+  bit armed = 0;
+  int core_resets = 0;
+  int ready_mode = READY_HIGH;
+  int estimates_seen = 0;
+  int stalled_offers = 0;
+  int short_stalls = 0;
+  int long_stalls = 0;
+
+  always @(posedge core_clk)
+    cycle <= cycle + 1;
+
+  function automatic void error(string message);
+    errors++;
+    if (errors <= 30)
+      $display("ERROR core %0d: %s", cycle, message);
+    if (errors == 30)
+      $display("further errors are counted only");
+  endfunction
+
+  function automatic logic [31:0] param(int s, int i);
+    return case_params[16*s + i];
+  endfunction
+
+  function automatic logic [3:0] enables(int s);
+    return param(s, 5)[3:0];
+  endfunction
+
+  function automatic int table_of(int s);
+    return int'(param(s, 11)[0]);
+  endfunction
+
+  function automatic int class_of(int s);
+    return int'(param(s, 12)[1:0]);
+  endfunction
+
+  function automatic logic [63:0] table_word(int t, int w);
+    return t == 0 ? case_table0[w] : case_table1[w];
+  endfunction
+
+  function automatic int ones(logic [3:0] mask);
+    return int'(mask[0]) + int'(mask[1]) + int'(mask[2]) + int'(mask[3]);
+  endfunction
+
+  function automatic int next_port(logic [3:0] mask, int from);
+    for (int p = from; p < 4; p++)
+      if (mask[p])
+        return p;
+    return 4;
+  endfunction
+
+  task automatic wait_edge(longint n);
+    @(posedge core_clk);
+    while (cycle < n)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_cycles(int n);
+    repeat (n)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_ring(int n);
+    repeat (n)
+      @(posedge ring_clk);
+  endtask
+
+  // estimate checker
+  int stream_port;
+  int stream_antenna;
+  int stream_index;
+  bit holding;
+  logic [76:0] held;
+  int streams_done [4];
+  int stall_left;
+  bit position_fresh;
+  bit long_stall_done;
+  bit extra_reported;
+  int stream_mismatches;
+  bit verbose;
+  int program_at;
+
+  function automatic void head_start();
+    if (expected.size() != 0) begin
+      stream_port = next_port(enables(events[expected[0]].sym), 0);
+      stream_antenna = 0;
+      stream_index = 0;
+    end
+  endfunction
+
+  function automatic void checker_clear();
+    expected.delete();
+    stream_mismatches = 0;
+    holding = 0;
+    stall_left = 0;
+    position_fresh = 1;
+    extra_reported = 0;
+  endfunction
+
+  function automatic void check_transfer();
+    int e;
+    int s;
+    logic [63:0] want;
+    if (expected.size() == 0) begin
+      error($sformatf("estimate with none expected: antenna %0d port %0d index %0d data %h",
+                      est_antenna, est_port, est_index, est_data));
+      return;
+    end
+    e = expected[0];
+    s = events[e].sym;
+    if (events[e].transfers == 0)
+      events[e].first_estimate = cycle;
+    want = case_estimates[((4*s + stream_port)*4 + stream_antenna)*PAIRS + stream_index];
+    if (est_antenna != 2'(stream_antenna) || est_port != 2'(stream_port)
+        || est_index != 8'(stream_index) || est_last != (stream_index == PAIRS - 1))
+      error($sformatf("event %0d: antenna %0d port %0d index %0d last %b, expected %0d %0d %0d %b",
+                      e, est_antenna, est_port, est_index, est_last,
+                      stream_antenna, stream_port, stream_index, stream_index == PAIRS - 1));
+    else if (events[e].check_data && est_data !== want) begin
+      if (stream_mismatches == 0)
+        error($sformatf("event %0d symbol %0d antenna %0d port %0d index %0d: data %h, expected %h",
+                        e, s, stream_antenna, stream_port, stream_index, est_data, want));
+      stream_mismatches++;
+    end
+    events[e].transfers++;
+    estimates_seen++;
+    stream_index++;
+    if (stream_index == PAIRS) begin
+      if (stream_mismatches != 0)
+        $display("event %0d symbol %0d antenna %0d port %0d: %0d of %0d estimates wrong",
+                 e, s, stream_antenna, stream_port, stream_mismatches, PAIRS);
+      stream_mismatches = 0;
+      streams_done[stream_antenna]++;
+      stream_index = 0;
+      stream_antenna++;
+      if (stream_antenna == 4) begin
+        stream_antenna = 0;
+        stream_port = next_port(enables(s), stream_port + 1);
+        if (stream_port == 4) begin
+          events[e].last_estimate = cycle;
+          events[e].released = 1;
+          void'(expected.pop_front());
+          head_start();
+        end
+      end
+    end
+  endfunction
+
+  // over twelve streams of an antenna every position gets a one-cycle and a long stall
+  function automatic logic stall_ready();
+    int n;
+    if (stall_left > 0) begin
+      stall_left--;
+      return 1'b0;
+    end
+    if (expected.size() == 0)
+      return ($urandom % 4) != 0;
+    if (!position_fresh)
+      return 1'b1;
+    position_fresh = 0;
+    n = streams_done[stream_antenna];
+    if (!long_stall_done && stream_antenna == 1 && n == 5 && stream_index == 100) begin
+      long_stall_done = 1;
+      stall_left = 1999;
+      return 1'b0;
+    end
+    if (stream_index % 12 == n % 12) begin
+      short_stalls++;
+      return 1'b0;
+    end
+    if (stream_index % 12 == (n + 6) % 12) begin
+      long_stalls++;
+      stall_left = 1 + $urandom % 39;
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  always @(negedge core_rst_n)
+    if (armed) begin
+      core_resets++;
+      checker_clear();
+    end
+
+  always @(posedge core_clk) begin
+    if (armed) begin
+      if (!core_rst_n) begin
+        if (est_valid)
+          error("est_valid high while core_rst_n is asserted");
+        holding = 0;
+      end else begin
+        if (holding && (!est_valid || {est_data, est_antenna, est_port, est_index, est_last} !== held))
+          error($sformatf("offer changed before it was taken: valid %b antenna %0d port %0d index %0d, held antenna %0d port %0d index %0d",
+                          est_valid, est_antenna, est_port, est_index, held[12:11], held[10:9], held[8:1]));
+        holding = est_valid && !est_ready;
+        if (holding)
+          stalled_offers++;
+        held = {est_data, est_antenna, est_port, est_index, est_last};
+        if (est_valid && expected.size() == 0 && !extra_reported) begin
+          error($sformatf("est_valid with no estimate expected: antenna %0d port %0d index %0d",
+                          est_antenna, est_port, est_index));
+          extra_reported = 1;
+        end
+        if (est_valid && est_ready) begin
+          check_transfer();
+          position_fresh = 1;
+        end
+      end
+      case (ready_mode)
+        READY_HIGH: est_ready <= 1'b1;
+        READY_RANDOM: est_ready <= ($urandom % 16) != 0;
+        default: est_ready <= stall_ready();
+      endcase
+      if (errors + ring.errors > 300) begin
+        $display("BENCH FAIL %0d errors, %0d ring errors, stopped", errors, ring.errors);
+        $finish;
+      end
+    end
+  end
+
+  // case files
+  function automatic bit file_exists(string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return 0;
+    $fclose(fd);
+    return 1;
+  endfunction
+
+  task automatic load_case();
+    string directory;
+    string names [6];
+    directory = {"tests/cases/", case_name, "/"};
+    names = '{"case.hex", "params.hex", "tones.hex", "estimates.hex", "table0.hex", "table1.hex"};
+    foreach (names[i])
+      if (!file_exists({directory, names[i]})) begin
+        $display("ERROR case file %s%s is missing", directory, names[i]);
+        $display("BENCH FAIL case %s cannot be read", case_name);
+        $finish;
+      end
+    case_info[0] = '0;
+    case_info[1] = '0;
+    $readmemh({directory, "case.hex"}, case_info);
+    $readmemh({directory, "params.hex"}, case_params);
+    $readmemh({directory, "tones.hex"}, case_tones);
+    $readmemh({directory, "estimates.hex"}, case_estimates);
+    $readmemh({directory, "table0.hex"}, case_table0);
+    $readmemh({directory, "table1.hex"}, case_table1);
+    symbols = int'(case_info[0]);
+    case_taps = int'(case_info[1]);
+    if (symbols < 1 || symbols > MAX_SYMBOLS) begin
+      $display("BENCH FAIL case %s has %0d symbols, the bench reads 1 to %0d", case_name, symbols, MAX_SYMBOLS);
+      $finish;
+    end
+    if (case_taps != TAPS) begin
+      $display("BENCH FAIL case %s was made for %0d taps, the design has %0d", case_name, case_taps, TAPS);
+      $finish;
+    end
+    $display("case %s: %0d symbols, %0d taps", case_name, symbols, case_taps);
+  endtask
+
+  // register access
+  task automatic register_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                                 output int result, output int kind, output logic [31:0] response);
+    ring.access(write, address, data, RESPONSE_TIMEOUT, result, kind, response);
+    if (verbose)
+      $display("core %0d: %s %h data %h: result %0d kind %0d response %h", cycle,
+               write ? "write" : "read", address, data, result, kind, response);
+  endtask
+
+  task automatic write_expect(input logic [15:0] address, input logic [31:0] data, input int want_kind);
+    int result;
+    int kind;
+    logic [31:0] response;
+    register_access(1, address, data, result, kind, response);
+    if (result != RESULT_FULL || kind != want_kind)
+      error($sformatf("write %h to %h: result %0d kind %0d, expected kind %0d",
+                      data, address, result, kind, want_kind));
+    if (address <= REG_SYMBOLS)
+      mirror_known[address] = result == RESULT_FULL && kind == KIND_RESPONSE;
+    if (result == RESULT_FULL && kind == KIND_RESPONSE && address <= REG_SYMBOLS)
+      mirror[address] = data;
+  endtask
+
+  task automatic read_register(input logic [15:0] address, output logic [31:0] data, output int kind);
+    int result;
+    register_access(0, address, '0, result, kind, data);
+    if (result != RESULT_FULL) begin
+      error($sformatf("read of %h: no response (result %0d)", address, result));
+      kind = -1;
+    end
+  endtask
+
+  task automatic read_expect(input logic [15:0] address, input logic [31:0] want);
+    logic [31:0] data;
+    int kind;
+    read_register(address, data, kind);
+    if (kind >= 0 && (kind != KIND_RESPONSE || data !== want))
+      error($sformatf("read of %h: kind %0d data %h, expected %h", address, kind, data, want));
+  endtask
+
+  task automatic read_kind_expect(input logic [15:0] address, input int want_kind, input string what);
+    int result;
+    int kind;
+    logic [31:0] data;
+    register_access(0, address, '0, result, kind, data);
+    if (result != RESULT_FULL || kind != want_kind)
+      error($sformatf("%s: result %0d kind %0d, expected kind %0d", what, result, kind, want_kind));
+  endtask
+
+  task automatic update_register(input logic [15:0] address, input logic [31:0] value);
+    if (!mirror_known[address] || mirror[address] !== value)
+      write_expect(address, value, KIND_RESPONSE);
+  endtask
+
+  function automatic void core_state_reset();
+    foreach (mirror[i]) begin
+      mirror[i] = '0;
+      mirror_known[i] = 1;
+    end
+    mirror[REG_PORT_ENABLE] = 32'hF;
+    mirror[REG_WINDOW] = 32'h4008;
+    select_next = 0;
+    select_latched = 0;
+    status_expected = 0;
+    accepted_count = 0;
+    dropped_count = 0;
+    foreach (events[i])
+      events[i].released = 1;
+  endfunction
+
+  task automatic swap_tables();
+    write_expect(REG_TABLE_CONTROL, 32'h100, KIND_RESPONSE);
+    select_next ^= 1;
+  endtask
+
+  // table state as the bench knows it: 0 free, 1 in use, 2 not known
+  function automatic int table_state(int t);
+    bit in_use;
+    bit unknown;
+    in_use = 0;
+    unknown = 0;
+    foreach (events[i]) begin
+      if (!events[i].accept || table_of(events[i].sym) != t || events[i].header > cycle + 1500)
+        continue;
+      if (events[i].header > cycle - 100)
+        unknown = 1;
+      else if (events[i].last_estimate != 0)
+        unknown |= events[i].last_estimate + 100 > cycle;
+      else if (events[i].released)
+        continue;
+      else if (!events[i].estimated)
+        unknown = 1;
+      else if (4*PAIRS*ones(enables(events[i].sym)) - events[i].transfers > 600)
+        in_use = 1;
+      else
+        unknown = 1;
+    end
+    return unknown ? 2 : in_use ? 1 : 0;
+  endfunction
+
+  task automatic check_table_control();
+    logic [31:0] data;
+    int kind;
+    int state [2];
+    read_register(REG_TABLE_CONTROL, data, kind);
+    state[0] = table_state(0);
+    state[1] = table_state(1);
+    if (kind < 0)
+      return;
+    if (kind != KIND_RESPONSE || data[1:0] !== {select_next != select_latched, select_next[0]}
+        || data[31:4] !== '0)
+      error($sformatf("TABLE_CONTROL %h: select %0d and pending %0d expected",
+                      data, select_next, select_next != select_latched));
+    for (int t = 0; t < 2; t++)
+      if (state[t] != 2 && data[2 + t] !== (state[t] == 1))
+        error($sformatf("TABLE_CONTROL %h: table %0d in use should read %0d", data, t, state[t] == 1));
+  endtask
+
+  task automatic program_symbol(int s);
+    update_register(REG_DMRS_ID, {15'b0, param(s, 3)[0], param(s, 2)[15:0]});
+    update_register(REG_CRB_OFFSET, {23'b0, param(s, 4)[8:0]});
+    update_register(REG_PORT_ENABLE, {28'b0, param(s, 5)[3:0]});
+    update_register(REG_WINDOW, {16'b0, param(s, 7)[7:0], 1'b0, param(s, 6)[6:0]});
+    update_register(REG_THRESHOLD0, {16'b0, param(s, 8)[15:0]});
+    update_register(REG_THRESHOLD1, {16'b0, param(s, 9)[15:0]});
+    update_register(REG_THRESHOLD2, {16'b0, param(s, 10)[15:0]});
+    if (table_of(s) != select_next)
+      swap_tables();
+  endtask
+
+  // the words of a class that the interpolator reads: 2 TAPS sets of two words
+  function automatic bit word_needed(int w, int class_index);
+    int offset;
+    offset = w - 32*class_index;
+    if (offset < 0 || offset >= 32)
+      return 0;
+    return (offset % 16) / 2 < case_taps;
+  endfunction
+
+  task automatic write_table_word(input int t, input int w, input logic [63:0] value, input int want_kind);
+    update_register(REG_TABLE_HIGH, value[63:32]);
+    write_expect(16'h1000 + 16'(256*t + w), value[31:0], want_kind);
+  endtask
+
+  task automatic load_class(int t, int class_index);
+    for (int w = 0; w < 256; w++)
+      if (word_needed(w, class_index) && !loaded[t][w]) begin
+        write_table_word(t, w, table_word(t, w), KIND_RESPONSE);
+        loaded[t][w] = 1;
+      end
+  endtask
+
+  task automatic check_table_word(int t, int w);
+    logic [31:0] data;
+    int kind;
+    logic [63:0] want;
+    want = table_word(t, w);
+    read_register(16'h1000 + 16'(256*t + w), data, kind);
+    if (kind >= 0 && (kind != KIND_RESPONSE || data !== want[31:0]))
+      error($sformatf("table %0d word %0d: kind %0d low half %h, expected %h", t, w, kind, data, want[31:0]));
+    mirror[REG_TABLE_HIGH] = want[63:32];
+    mirror_known[REG_TABLE_HIGH] = 1;
+    read_expect(REG_TABLE_HIGH, want[63:32]);
+  endtask
+
+  function automatic int some_loaded_word(int t);
+    int w;
+    w = -1;
+    for (int i = 0; i < 256; i++)
+      if (loaded[t][i]) begin
+        w = i;
+        if ($urandom % 8 == 0)
+          break;
+      end
+    return w;
+  endfunction
+
+  // tone plans
+  function automatic void plan_tones(inout event_t ev, input int span, input int lead, input int lead_spread);
+    int early;
+    int late;
+    int low;
+    int high;
+    early = $urandom % 4;
+    late = $urandom % 4;
+    for (int a = 0; a < 4; a++)
+      ev.first[a] = 16'(a == early ? lead : lead + $urandom % (lead_spread + 1));
+    high = lead + span;
+    for (int a = 0; a < 4; a++) begin
+      low = int'(ev.first[a]) + TONES - 1;
+      if (a == late)
+        ev.last[a] = 16'(high);
+      else if ($urandom % 4 == 0)
+        ev.last[a] = 16'(low);
+      else
+        ev.last[a] = 16'(low + $urandom % (high - low + 1));
+    end
+  endfunction
+
+  function automatic event_t new_event(int s, longint header);
+    event_t ev;
+    ev.sym = s;
+    ev.header = header;
+    ev.omit_antenna = -1;
+    ev.omit_tone = 0;
+    ev.extra_antenna = -1;
+    ev.stop_offset = 0;
+    ev.accept = 1;
+    ev.estimated = 1;
+    ev.check_data = 1;
+    ev.programmed = 0;
+    ev.released = 0;
+    ev.last_tone = 0;
+    ev.first_estimate = 0;
+    ev.last_estimate = 0;
+    ev.transfers = 0;
+    plan_tones(ev, SPAN - 10 - $urandom % 1500, LEAD + 4, 200);
+    return ev;
+  endfunction
+
+  // starts at the edge before the header edge
+  task automatic drive_symbol(int e);
+    int s;
+    int count [4];
+    int sent [4];
+    int inner [4];
+    int last_all;
+    bit take;
+    bit aborted;
+    int k;
+    int resets_before;
+    s = events[e].sym;
+    resets_before = core_resets;
+    if (cycle + 1 != events[e].header)
+      error($sformatf("event %0d header at %0d, planned %0d", e, cycle + 1, events[e].header));
+    events[e].header = cycle + 1;
+    #(DRIVE_DELAY);
+    tone_start = 1'b1;
+    tone_slot = param(s, 0)[4:0];
+    tone_symbol = param(s, 1)[3:0];
+    if (events[e].accept) begin
+      accepted_count++;
+      select_latched = select_next;
+      if (events[e].estimated && enables(s) != 4'b0) begin
+        expected.push_back(e);
+        if (expected.size() == 1)
+          head_start();
+      end else begin
+        events[e].released = events[e].estimated;
+      end
+    end else begin
+      dropped_count++;
+    end
+    last_all = 0;
+    for (int a = 0; a < 4; a++) begin
+      count[a] = a == events[e].omit_antenna ? TONES - 1 : TONES;
+      sent[a] = 0;
+      inner[a] = 0;
+      if (int'(events[e].last[a]) > last_all)
+        last_all = int'(events[e].last[a]);
+    end
+    aborted = 0;
+    for (int d = 1; d <= last_all + 8; d++) begin
+      @(posedge core_clk);
+      #(DRIVE_DELAY);
+      if (d == 1)
+        tone_start = 1'b0;
+      // tones go on through a core reset and stop at its release
+      if ((core_resets != resets_before && core_rst_n)
+          || (events[e].stop_offset != 0 && d >= events[e].stop_offset)) begin
+        tone_valid = '0;
+        aborted = 1;
+        break;
+      end
+      for (int a = 0; a < 4; a++) begin
+        int first;
+        int last;
+        first = int'(events[e].first[a]);
+        last = int'(events[e].last[a]);
+        take = 0;
+        if (d == first || d == last)
+          take = 1;
+        else if (d > first && d < last)
+          take = ($urandom % (last - d)) < count[a] - 2 - inner[a];
+        if (take && sent[a] < count[a]) begin
+          k = sent[a];
+          if (a == events[e].omit_antenna && k >= events[e].omit_tone)
+            k++;
+          tone_valid[a] = 1'b1;
+          tone_data[a] = case_tones[(4*s + a)*TONES + k];
+          sent[a]++;
+          if (d != first && d != last)
+            inner[a]++;
+          if (events[e].header + d > events[e].last_tone)
+            events[e].last_tone = events[e].header + d;
+        end else if (a == events[e].extra_antenna && d == last_all + 7) begin
+          tone_valid[a] = 1'b1;
+          tone_data[a] = 24'($urandom);
+        end else begin
+          tone_valid[a] = 1'b0;
+          tone_data[a] = 24'($urandom);
+        end
+      end
+    end
+    if (!aborted)
+      for (int a = 0; a < 4; a++)
+        if (sent[a] != count[a])
+          error($sformatf("bench sent %0d tones on antenna %0d of event %0d", sent[a], a, e));
+  endtask
+
+  task automatic run_tones();
+    for (int i = 0; i < events.size(); i++) begin
+      wait_edge(events[i].header - 1);
+      if (!events[i].programmed)
+        error($sformatf("registers of event %0d were not written before its header", i));
+      fork
+        automatic int e = i;
+        drive_symbol(e);
+      join_none
+    end
+  endtask
+
+  task automatic drive_one(int e);
+    wait_edge(events[e].header - 1);
+    drive_symbol(e);
+  endtask
+
+  // ring actions in time order
+  function automatic void add_action(longint at, int kind, int ev, int arg);
+    action_t act;
+    int i;
+    act.at = at;
+    act.kind = kind;
+    act.ev = ev;
+    act.arg = arg;
+    i = actions.size();
+    while (i > 0 && actions[i-1].at > at)
+      i--;
+    actions.insert(i, act);
+  endfunction
+
+  // the class of a symbol reads back once its estimates flow, before the next decision
+  task automatic check_class(int e);
+    logic [31:0] data;
+    int kind;
+    longint limit;
+    limit = events[e].header + 4*SPACING;
+    for (int i = events.size() - 1; i > e; i--)
+      if (events[i].accept)
+        limit = events[i].header + 1500;
+    while (events[e].transfers == 0 && cycle < limit && !events[e].released)
+      wait_cycles(50);
+    if (events[e].released && events[e].transfers == 0)
+      return;
+    if (events[e].transfers == 0 || cycle >= limit) begin
+      $display("note: CLASS of event %0d not read, its estimates came late", e);
+      return;
+    end
+    read_register(REG_CLASS, data, kind);
+    if (kind >= 0 && (kind != KIND_RESPONSE || data !== {23'b0, 1'b1, 6'b0, 2'(class_of(events[e].sym))}))
+      error($sformatf("CLASS after event %0d: kind %0d data %h, expected class %0d",
+                      e, kind, data, class_of(events[e].sym)));
+  endtask
+
+  task automatic check_status(int want);
+    read_expect(REG_STATUS, 32'(want));
+    if (want != 0) begin
+      write_expect(REG_STATUS, 32'(want), KIND_RESPONSE);
+      read_expect(REG_STATUS, 32'h0);
+    end
+    status_expected = 0;
+  endtask
+
+  // writes that the next header must not see
+  task automatic junk_writes();
+    write_expect(REG_DMRS_ID, 32'($urandom) & 32'h1FFFF, KIND_RESPONSE);
+    write_expect(REG_PORT_ENABLE, 32'($urandom) & 32'hF, KIND_RESPONSE);
+    write_expect(REG_WINDOW, 32'(((1 + $urandom % 64) << 8) | ($urandom % 65)), KIND_RESPONSE);
+    write_expect(REG_THRESHOLD1, 32'($urandom) & 32'hFFFF, KIND_RESPONSE);
+    write_expect(REG_CRB_OFFSET, 32'($urandom) & 32'h1FF, KIND_RESPONSE);
+    swap_tables();
+    swap_tables();
+  endtask
+
+  // a refused write to a table in use, a rewrite of a free one
+  task automatic table_probe();
+    for (int t = 0; t < 2; t++) begin
+      int state;
+      int w;
+      state = table_state(t);
+      w = some_loaded_word(t);
+      if (w < 0 || state == 2)
+        continue;
+      if (state == 1) begin
+        write_table_word(t, w, ~table_word(t, w), KIND_ERROR);
+        check_table_word(t, w);
+      end else begin
+        write_table_word(t, w, table_word(t, w), KIND_RESPONSE);
+      end
+    end
+  endtask
+
+  // traffic for other nodes
+  task automatic passing_traffic(int packets);
+    for (int i = 0; i < packets; i++) begin
+      logic [15:0] flits[$];
+      int destination;
+      int length;
+      do
+        destination = $urandom % 16;
+      while (destination == NODE);
+      length = 1 + $urandom % 6;
+      flits.push_back(ring.header(destination, $urandom % 16, $urandom % 4));
+      for (int j = 1; j < length; j++)
+        flits.push_back(16'($urandom));
+      ring.send_packet(flits, 0);
+      wait_ring($urandom % 3);
+    end
+  endtask
+
+  task automatic run_actions();
+    for (int i = 0; i < actions.size(); i++) begin
+      action_t act;
+      act = actions[i];
+      wait_edge(act.at);
+      case (act.kind)
+        ACT_PROGRAM: begin
+          program_symbol(events[act.ev].sym);
+          check_table_control();
+          events[act.ev].programmed = 1;
+        end
+        ACT_CLASS: check_class(act.ev);
+        ACT_STATUS: check_status(act.arg);
+        ACT_JUNK: junk_writes();
+        ACT_TABLES: table_probe();
+        ACT_PASSING: passing_traffic(act.arg);
+        default: ;
+      endcase
+    end
+  endtask
+
+  function automatic void standard_actions(int program_offset);
+    if (program_at > 0)
+      program_offset = program_at;
+    for (int i = 0; i < events.size(); i++) begin
+      if (i > 0)
+        add_action(events[i-1].header + program_offset, ACT_PROGRAM, i, 0);
+      if (events[i].estimated && enables(events[i].sym) != 4'b0)
+        add_action(events[i].header + 7000, ACT_CLASS, i, 0);
+    end
+  endfunction
+
+  // tables and the first symbol's registers, then the plan moves to the present
+  task automatic start_plan();
+    longint base;
+    foreach (events[i])
+      if (events[i].estimated)
+        load_class(table_of(events[i].sym), class_of(events[i].sym));
+    program_symbol(events[0].sym);
+    events[0].programmed = 1;
+    base = cycle + 200;
+    foreach (events[i])
+      events[i].header += base;
+    foreach (actions[i])
+      actions[i].at += base;
+  endtask
+
+  task automatic run_events();
+    fork
+      run_tones();
+      run_actions();
+    join
+    wait (expected.size() == 0);
+  endtask
+
+  function automatic void plan_sequence(int count, int spacing, int first_symbol);
+    events.delete();
+    actions.delete();
+    for (int i = 0; i < count; i++)
+      events.push_back(new_event((first_symbol + i) % symbols, longint'(i) * spacing));
+  endfunction
+
+  task automatic finish_run();
+    wait_cycles(3000);
+    read_expect(REG_STATUS, 32'(status_expected));
+    read_expect(REG_SYMBOLS, {16'(dropped_count), 16'(accepted_count)});
+    ring.check_unsolicited();
+    if (expected.size() != 0)
+      error($sformatf("%0d events still owe estimates", expected.size()));
+    $display("run %s: %0d estimate transfers checked, %0d cycles of an offer held by est_ready, %0d one-cycle and %0d long planned stalls",
+             test_name, estimates_seen, stalled_offers, short_stalls, long_stalls);
+    $display("run %s: %0d ring accesses, %0d flits passed, first response flit within %0d ring cycles of a request",
+             test_name, ring.accesses, ring.passed_flits, ring.response_cycles_max);
+    if (errors == 0 && ring.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors, %0d ring errors", errors, ring.errors);
+    $finish;
+  endtask
+
+  // workload
+
+  task automatic run_workload();
+    longint spacing_sum;
+    longint latency_max;
+    int count;
+    int full [$];
+    for (int s = 0; s < symbols; s++)
+      if (enables(s) == 4'hF)
+        full.push_back(s);
+    if (full.size() == 0) begin
+      error($sformatf("case %s has no symbol with every port enabled", case_name));
+      full.push_back(0);
+    end
+    events.delete();
+    actions.delete();
+
+    // every symbol ends its tones at the same offset, so the spacing measures the block
+    for (int i = 0; i < 6; i++) begin
+      event_t ev;
+      int early;
+      int late;
+      ev = new_event(full[i % full.size()], longint'(i) * SPACING);
+      early = i % 4;
+      late = (i + 1) % 4;
+      for (int a = 0; a < 4; a++)
+        ev.first[a] = 16'(a == early ? LEAD + 4 : LEAD + 4 + $urandom % 200);
+      for (int a = 0; a < 4; a++) begin
+        int low;
+        int high;
+        low = int'(ev.first[a]) + TONES - 1;
+        high = LEAD + 4 + SPAN - 10;
+        ev.last[a] = 16'(a == late ? high : low + $urandom % (high - low + 1));
+      end
+      events.push_back(ev);
+    end
+    standard_actions(3000);
+    ready_mode = READY_HIGH;
+    start_plan();
+    run_events();
+
+    spacing_sum = 0;
+    latency_max = 0;
+    count = 0;
+    foreach (events[i]) begin
+      $display("event %0d: header %0d, last tone %0d, first estimate %0d, last estimate %0d",
+               i, events[i].header, events[i].last_tone, events[i].first_estimate, events[i].last_estimate);
+      if (events[i].last_estimate - events[i].last_tone > latency_max)
+        latency_max = events[i].last_estimate - events[i].last_tone;
+      if (i > 0) begin
+        spacing_sum += events[i].last_estimate - events[i-1].last_estimate;
+        count++;
+      end
+    end
+    $display("FIGURE symbol_cycles %0d", (spacing_sum + count/2) / count);
+    $display("FIGURE latency_cycles %0d", latency_max);
+  endtask
+
+  // backpressure
+
+  task automatic run_stalls();
+    int count;
+    int streams;
+    count = 0;
+    streams = 0;
+    while (streams < 12 && count < 8) begin
+      streams += ones(enables(count % symbols));
+      count++;
+    end
+    plan_sequence(count, SPACING + 7500, 0);
+    standard_actions(3000);
+    long_stall_done = 0;
+    ready_mode = READY_STALLS;
+    start_plan();
+    run_events();
+    for (int a = 0; a < 4; a++)
+      if (streams_done[a] < 12)
+        error($sformatf("antenna %0d had %0d streams, twelve are needed to stall at every position",
+                        a, streams_done[a]));
+    if (!long_stall_done)
+      error("the long stall was not applied");
+  endtask
+
+  // port enables
+
+  task automatic run_enables();
+    bit comb_only;
+    bit port0_off;
+    bit single;
+    bit all_on;
+    comb_only = 0;
+    port0_off = 0;
+    single = 0;
+    all_on = 0;
+    for (int s = 0; s < symbols; s++) begin
+      logic [3:0] mask;
+      mask = enables(s);
+      comb_only |= mask == 4'b0011 || mask == 4'b1100;
+      port0_off |= !mask[0] && ones(mask) > 1;
+      single |= ones(mask) == 1;
+      all_on |= mask == 4'b1111;
+    end
+    if (!(comb_only && port0_off && single && all_on))
+      error($sformatf("case %s lacks an enable class: comb only %b, port 0 off %b, single %b, all on %b",
+                      case_name, comb_only, port0_off, single, all_on));
+    plan_sequence(symbols, SPACING, 0);
+    standard_actions(2000);
+    ready_mode = READY_RANDOM;
+    start_plan();
+    run_events();
+  endtask
+
+  // register writes and swaps in every phase of the previous symbol
+
+  task automatic run_registers();
+    int tables_used;
+    int offsets [5];
+    offsets = '{200, 2500, 5200, 7800, 9800};
+    tables_used = 0;
+    for (int s = 0; s < symbols; s++)
+      tables_used |= 1 << table_of(s);
+    if (tables_used != 3 || symbols < 3)
+      error($sformatf("case %s needs both tables and three symbols for this run", case_name));
+    plan_sequence(symbols < 6 ? 6 : symbols, SPACING, 0);
+    for (int i = 1; i < events.size(); i++) begin
+      int junk;
+      int setting;
+      junk = offsets[i % 5];
+      setting = offsets[(i + 2) % 5];
+      if (setting < junk) begin
+        junk = setting;
+        setting = offsets[i % 5];
+      end
+      if (program_at > 0) begin
+        junk = program_at - 1500;
+        setting = program_at;
+      end
+      add_action(events[i-1].header + junk, ACT_JUNK, i, 0);
+      add_action(events[i-1].header + junk + 700, ACT_TABLES, i, 0);
+      add_action(events[i-1].header + setting, ACT_PROGRAM, i, 0);
+    end
+    foreach (events[i])
+      if (enables(events[i].sym) != 4'b0)
+        add_action(events[i].header + 7000, ACT_CLASS, i, 0);
+    ready_mode = READY_RANDOM;
+    start_plan();
+    run_events();
+  endtask
+
+  // broken tone traffic, each case followed by a good symbol
+
+  task automatic run_broken();
+    longint t;
+    int g;
+    int b;
+    int short_lead;
+    event_t ev;
+    g = 0;
+    b = symbols > 1 ? 1 : 0;
+    events.delete();
+    actions.delete();
+
+    // good symbol
+    t = 0;
+    events.push_back(new_event(g, t));
+
+    // short symbol: discarded when its span runs out
+    t += SPACING;
+    ev = new_event(b, t);
+    ev.omit_antenna = $urandom % 4;
+    ev.omit_tone = $urandom % TONES;
+    ev.estimated = 0;
+    events.push_back(ev);
+    add_action(t + 11000, ACT_STATUS, 1, STATUS_DISCARD);
+
+    // good symbol with a span of exactly the limit and a 457th tone after all others
+    t += SPACING;
+    ev = new_event(g, t);
+    plan_tones(ev, SPAN, LEAD + 10, 100);
+    ev.extra_antenna = $urandom % 4;
+    events.push_back(ev);
+    add_action(t + LEAD + 10 + SPAN + 60, ACT_STATUS, 2, STATUS_STRAY);
+
+    // header while the previous symbol holds its buffers: dropped whole, silently
+    t += LEAD + 10 + SPAN + 1500;
+    ev = new_event(g, t);
+    ev.accept = 0;
+    ev.estimated = 0;
+    events.push_back(ev);
+    add_action(t + 5600, ACT_STATUS, 3, STATUS_OVERRUN);
+
+    // good symbol
+    t += SPACING;
+    events.push_back(new_event(b, t));
+
+    // early header: the open ingest is discarded and the new symbol is taken
+    t += SPACING;
+    ev = new_event(g, t);
+    ev.stop_offset = 2500;
+    ev.estimated = 0;
+    events.push_back(ev);
+    t += 2500;
+    events.push_back(new_event(g, t));
+    add_action(t + 5800, ACT_STATUS, 6, STATUS_DISCARD);
+
+    // lead one cycle short: discarded, and its later tones are strays
+    t += SPACING;
+    ev = new_event(b, t);
+    short_lead = $urandom % 4;
+    ev.first[short_lead] = 16'(LEAD - 1);
+    ev.estimated = 0;
+    events.push_back(ev);
+    add_action(t + 5800, ACT_STATUS, 7, STATUS_LEAD | STATUS_STRAY);
+
+    // lead of exactly the minimum on every antenna
+    t += SPACING;
+    ev = new_event(g, t);
+    plan_tones(ev, SPAN - 200, LEAD, 0);
+    events.push_back(ev);
+    add_action(t + 5800, ACT_STATUS, 8, 0);
+
+    for (int i = 1; i < events.size(); i++)
+      add_action(events[i-1].header + (events[i].header - events[i-1].header) / 4, ACT_PROGRAM, i, 0);
+    foreach (events[i])
+      if (events[i].estimated && enables(events[i].sym) != 4'b0)
+        add_action(events[i].header + 7000, ACT_CLASS, i, 0);
+    ready_mode = READY_RANDOM;
+    start_plan();
+    run_events();
+  endtask
+
+  // ring node
+
+  task automatic wrong_length(input logic [15:0] flits[$]);
+    int result;
+    int kind;
+    logic [31:0] data;
+    ring.raw_request(flits, int'(flits[0][11:8]), RESPONSE_TIMEOUT, result, kind, data);
+    if (result != RESULT_FULL || kind != KIND_ERROR)
+      error($sformatf("request of %0d flits, kind %0d: result %0d response kind %0d",
+                      flits.size(), flits[0][7:6], result, kind));
+  endtask
+
+  task automatic register_checks();
+    int result;
+    int kind;
+    logic [31:0] data;
+    logic [15:0] unmapped [6];
+    logic [15:0] flits[$];
+    read_expect(REG_ID, ID_VALUE);
+    read_expect(REG_DMRS_ID, 32'h0);
+    read_expect(REG_PORT_ENABLE, 32'hF);
+    read_expect(REG_WINDOW, 32'h4008);
+    read_expect(REG_STATUS, 32'h0);
+    read_expect(REG_CLASS, 32'h0);
+    read_expect(REG_SYMBOLS, 32'h0);
+    read_expect(REG_TABLE_CONTROL, 32'h0);
+    read_expect(REG_TABLE_HIGH, 32'h0);
+
+    // unused bits read as zero
+    write_expect(REG_DMRS_ID, 32'hFFFF_FFFF, KIND_RESPONSE);
+    read_expect(REG_DMRS_ID, 32'h0001_FFFF);
+    write_expect(REG_CRB_OFFSET, 32'hFFFF_FFFF, KIND_RESPONSE);
+    read_expect(REG_CRB_OFFSET, 32'h0000_01FF);
+    write_expect(REG_PORT_ENABLE, 32'hFFFF_FFF0, KIND_RESPONSE);
+    read_expect(REG_PORT_ENABLE, 32'h0);
+    for (int i = 0; i < 3; i++) begin
+      write_expect(REG_THRESHOLD0 + 16'(i), 32'hFFFF_0000 | 32'(16'h1234 * (i + 1)), KIND_RESPONSE);
+      read_expect(REG_THRESHOLD0 + 16'(i), 32'(16'h1234 * (i + 1)));
+    end
+    write_expect(REG_TABLE_HIGH, 32'hA5C3_5A3C, KIND_RESPONSE);
+    read_expect(REG_TABLE_HIGH, 32'hA5C3_5A3C);
+
+    // window limits
+    write_expect(REG_WINDOW, 32'h4040, KIND_RESPONSE);
+    read_expect(REG_WINDOW, 32'h4040);
+    write_expect(REG_WINDOW, 32'h4141, KIND_ERROR);
+    write_expect(REG_WINDOW, 32'h4041, KIND_ERROR);
+    write_expect(REG_WINDOW, 32'h0010, KIND_ERROR);
+    read_expect(REG_WINDOW, 32'h4040);
+    write_expect(REG_WINDOW, 32'h0100, KIND_RESPONSE);
+    write_expect(REG_WINDOW, 32'h8000, KIND_RESPONSE);
+    write_expect(REG_WINDOW, 32'h8100, KIND_ERROR);
+    write_expect(REG_WINDOW, 32'h8001, KIND_ERROR);
+    read_expect(REG_WINDOW, 32'h8000);
+    write_expect(REG_WINDOW, 32'hFF88_4088, KIND_RESPONSE);
+    read_expect(REG_WINDOW, 32'h4008);
+
+    // unmapped addresses answer with an error and change nothing
+    unmapped = '{16'h000D, 16'h00FF, 16'h0FFF, 16'h1200, 16'h2000, 16'hFFFF};
+    foreach (unmapped[i]) begin
+      write_expect(unmapped[i], 32'h0000_0003, KIND_ERROR);
+      register_access(0, unmapped[i], '0, result, kind, data);
+      if (result != RESULT_FULL || kind != KIND_ERROR)
+        error($sformatf("read of unmapped %h: result %0d kind %0d", unmapped[i], result, kind));
+    end
+    read_expect(REG_PORT_ENABLE, 32'h0);
+    read_expect(REG_TABLE_HIGH, 32'hA5C3_5A3C);
+    read_expect(REG_DMRS_ID, 32'h0001_FFFF);
+    read_expect(REG_WINDOW, 32'h4008);
+
+    // requests of the wrong length
+    flits = '{};
+    flits.push_back(ring.header(NODE, 5, KIND_READ));
+    wrong_length(flits);
+    flits.push_back(REG_ID);
+    flits.push_back(16'h0000);
+    wrong_length(flits);
+    flits = '{};
+    flits.push_back(ring.header(NODE, 7, 1));
+    flits.push_back(REG_PORT_ENABLE);
+    flits.push_back(16'h0000);
+    wrong_length(flits);
+    flits.push_back(16'h0005);
+    flits.push_back(16'h0000);
+    wrong_length(flits);
+    read_expect(REG_PORT_ENABLE, 32'h0);
+
+    // a response addressed to this node is dropped
+    flits = '{};
+    flits.push_back(ring.header(NODE, 6, KIND_RESPONSE));
+    flits.push_back(16'h1234);
+    flits.push_back(16'h5678);
+    ring.raw_request(flits, 6, 30, result, kind, data);
+    if (result != RESULT_NONE)
+      error($sformatf("a response to this node was answered: result %0d", result));
+
+    // status flags are write one to clear
+    write_expect(REG_STATUS, 32'hF, KIND_RESPONSE);
+    read_expect(REG_STATUS, 32'h0);
+
+    // two swap requests cancel
+    swap_tables();
+    read_expect(REG_TABLE_CONTROL, 32'h3);
+    swap_tables();
+    read_expect(REG_TABLE_CONTROL, 32'h0);
+  endtask
+
+  task automatic run_ring();
+    int result;
+    int kind;
+    logic [31:0] data;
+    register_checks();
+    passing_traffic(40);
+
+    // a flit that arrives while the node sends is dropped, and the response stays whole
+    ring.read_with_collision(REG_ID, NODE + 2, result, kind, data);
+    if (result != RESULT_FULL || kind != KIND_RESPONSE || data !== ID_VALUE)
+      error($sformatf("response during an arriving flit: result %0d kind %0d data %h", result, kind, data));
+    wait_ring(10);
+    ring.check_unsolicited();
+
+    plan_sequence(symbols < 3 ? 3 : symbols > 4 ? 4 : symbols, SPACING, 0);
+    standard_actions(2500);
+    foreach (events[i]) begin
+      add_action(events[i].header + 1000, ACT_TABLES, i, 0);
+      add_action(events[i].header + 1500, ACT_PASSING, i, 12);
+      add_action(events[i].header + 9000, ACT_TABLES, i, 0);
+    end
+    ready_mode = READY_RANDOM;
+    foreach (events[i])
+      if (events[i].estimated)
+        load_class(table_of(events[i].sym), class_of(events[i].sym));
+
+    // loaded words read back, the low half and then the high half
+    for (int t = 0; t < 2; t++)
+      for (int w = 0; w < 256; w++)
+        if (loaded[t][w] && (w % 4 == 0 || w < 24))
+          check_table_word(t, w);
+    start_plan();
+    run_events();
+  endtask
+
+  // resets
+
+  // a moment at least 0.3 ns from every edge of both clocks
+  function automatic real edge_clear(real t);
+    real core_offset;
+    real ring_offset;
+    for (int i = 0; i < 40; i++) begin
+      core_offset = t - core_period / 2.0 * $floor(t / (core_period / 2.0));
+      ring_offset = (t - ring_phase) - RING_PERIOD / 2.0 * $floor((t - ring_phase) / (RING_PERIOD / 2.0));
+      if (core_offset > 0.3 && core_offset < core_period / 2.0 - 0.3
+          && ring_offset > 0.3 && ring_offset < RING_PERIOD / 2.0 - 0.3)
+        return t;
+      t = t + 0.37;
+    end
+    return t;
+  endfunction
+
+  task automatic pulse_resets(bit core, bit ring_side, real length);
+    #(edge_clear($realtime + 0.1) - $realtime);
+    if (core)
+      core_rst_n = 1'b0;
+    if (ring_side)
+      ring_rst_n = 1'b0;
+    #(edge_clear($realtime + length) - $realtime);
+    if (core) begin
+      core_rst_n = 1'b1;
+      core_state_reset();
+    end
+    if (ring_side)
+      ring_rst_n = 1'b1;
+  endtask
+
+  // a symbol with every register at its reset value
+  function automatic int default_symbol();
+    for (int s = 0; s < symbols; s++)
+      if (param(s, 2) == 0 && param(s, 3) == 0 && param(s, 4) == 0 && param(s, 5) == 32'hF
+          && param(s, 6) == 8 && param(s, 7) == 64 && param(s, 8) == 0 && param(s, 9) == 0
+          && param(s, 10) == 0 && param(s, 11) == 0)
+        return s;
+    return -1;
+  endfunction
+
+  // header in the first cycle after the synchronized core release, called at the raw release
+  task automatic header_after_release();
+    event_t ev;
+    int s;
+    int e;
+    s = default_symbol();
+    ev = new_event(s < 0 ? 0 : s, 0);
+    ev.check_data = s >= 0;
+    ev.programmed = 1;
+    @(posedge core_clk);
+    #(0.01);
+    ev.header = cycle + 1;
+    events.push_back(ev);
+    e = events.size() - 1;
+    @(posedge core_clk);
+    drive_symbol(e);
+  endtask
+
+  // one access with a reset at the given time after the edge before its header
+  task automatic crossing_case(bit core, bit write, real offset, logic [31:0] old_value, logic [31:0] new_value);
+    int result;
+    int kind;
+    logic [31:0] data;
+    real reset_at;
+    real response_at;
+    write_expect(REG_TABLE_HIGH, old_value, KIND_RESPONSE);
+    @(posedge ring_clk);
+    reset_at = $realtime + offset;
+    response_at = 0;
+    fork
+      begin
+        register_access(write, REG_TABLE_HIGH, new_value, result, kind, data);
+        response_at = $realtime;
+      end
+      begin
+        #(offset);
+        reset_at = $realtime;
+        pulse_resets(core, !core, RESET_MIN);
+      end
+    join
+    if (core) begin
+      // the ring side answers, whatever the core did
+      if (result != RESULT_FULL)
+        error($sformatf("core reset %0.1f ns into a %s: no whole response (result %0d)",
+                        offset, write ? "write" : "read", result));
+      else if (!write && kind == KIND_RESPONSE && data !== old_value)
+        error($sformatf("core reset %0.1f ns into a read: response data %h, expected %h",
+                        offset, data, old_value));
+      wait_ring(10);
+      read_expect(REG_TABLE_HIGH, 32'h0);
+      mirror[REG_TABLE_HIGH] = 0;
+    end else begin
+      @(posedge ring_clk);
+      #(0.01);
+      if (result == RESULT_FULL && response_at > reset_at + RING_PERIOD + 1.0)
+        error($sformatf("ring reset %0.1f ns into a %s: a response after the reset",
+                        offset, write ? "write" : "read"));
+      if (result == RESULT_FULL && kind != KIND_RESPONSE)
+        error($sformatf("ring reset %0.1f ns into a %s: error response", offset, write ? "write" : "read"));
+      if (result == RESULT_FULL && !write && data !== old_value)
+        error($sformatf("ring reset %0.1f ns into a read: data %h, expected %h", offset, data, old_value));
+      read_register(REG_TABLE_HIGH, data, kind);
+      if (kind >= 0) begin
+        if (!write && data !== old_value)
+          error($sformatf("ring reset %0.1f ns into a read changed TABLE_HIGH to %h", offset, data));
+        if (write && data !== old_value && data !== new_value)
+          error($sformatf("ring reset %0.1f ns into a write left TABLE_HIGH at %h, neither %h nor %h",
+                          offset, data, old_value, new_value));
+        if (write && result != RESULT_NONE && data !== new_value)
+          error($sformatf("ring reset %0.1f ns into a write: answered, but TABLE_HIGH is %h", offset, data));
+      end
+      mirror[REG_TABLE_HIGH] = data;
+    end
+  endtask
+
+  task automatic crossing_sweep(bit core, bit write);
+    real start;
+    real span;
+    int result;
+    int kind;
+    logic [31:0] data;
+    int cases;
+    @(posedge ring_clk);
+    start = $realtime;
+    register_access(write, REG_TABLE_HIGH, 32'h1234_5678, result, kind, data);
+    span = $realtime - start;
+    cases = 0;
+    for (real offset = 0.0; offset < span + 80.0; offset += core_period * (0.9 + ($urandom % 30) / 100.0)) begin
+      crossing_case(core, write, offset, 32'($urandom), 32'($urandom));
+      cases++;
+    end
+    $display("%s reset over a %s of %0.0f ns: %0d positions", core ? "core" : "ring",
+             write ? "write" : "read", span, cases);
+  endtask
+
+  // a lone tone n edges after a raw core release, taken as a stray from the third edge on
+  task automatic tone_after_release(int n, int want);
+    pulse_resets(1, 0, RESET_MIN);
+    if (n > 1) begin
+      repeat (n - 1)
+        @(posedge core_clk);
+      #(DRIVE_DELAY);
+    end
+    tone_valid[1] = 1'b1;
+    tone_data[1] = 24'($urandom);
+    @(posedge core_clk);
+    #(DRIVE_DELAY);
+    tone_valid[1] = 1'b0;
+    wait_ring(12);
+    read_expect(REG_STATUS, 32'(want));
+    if (want != 0)
+      write_expect(REG_STATUS, 32'(want), KIND_RESPONSE);
+  endtask
+
+  task automatic run_resets();
+    int e;
+    int s;
+    logic [15:0] flits[$];
+    if (default_symbol() < 0)
+      $display("note: case %s has no symbol with the registers' reset values; estimates after a core reset are checked for order only",
+               case_name);
+    ready_mode = READY_RANDOM;
+
+    // symbols come from the whole case here
+    for (int i = 0; i < symbols; i++)
+      load_class(table_of(i), class_of(i));
+
+    // core reset alone in mid-traffic, one symbol streaming and the next in its ingest
+    plan_sequence(2, SPACING, 0);
+    add_action(3000, ACT_PROGRAM, 1, 0);
+    start_plan();
+    fork
+      run_tones();
+      run_actions();
+    join_none
+    wait_edge(events[1].header + 150 + $urandom % 3000);
+    $display("core reset with %0d of %0d transfers of the first symbol taken, the second in its ingest",
+             events[0].transfers, 4*PAIRS*ones(enables(events[0].sym)));
+    #(core_period / 3.0);
+    core_rst_n = 1'b0;
+    fork
+      begin
+        wait_ring(1);
+        read_kind_expect(REG_ID, KIND_ERROR, "read during the core reset");
+      end
+      #(1000.0);
+    join
+    core_rst_n = 1'b1;
+    core_state_reset();
+    fork
+      header_after_release();
+      begin
+        @(posedge ring_clk);
+        #(0.01);
+        read_kind_expect(REG_ID, KIND_ERROR, "read in the first ring cycle after the core reset");
+        wait_ring(10);
+        read_expect(REG_ID, ID_VALUE);
+        read_expect(REG_PORT_ENABLE, 32'hF);
+        read_expect(REG_STATUS, 32'h0);
+        read_expect(REG_SYMBOLS, 32'h1);
+        s = some_loaded_word(0);
+        if (s >= 0)
+          check_table_word(0, s);
+      end
+    join
+    wait (expected.size() == 0);
+
+    // ring reset alone in mid-traffic, released inside a passing packet
+    e = events.size();
+    events.push_back(new_event(0, cycle + 3000));
+    program_symbol(events[e].sym);
+    events[e].programmed = 1;
+    fork
+      drive_one(e);
+    join_none
+    wait_edge(events[e].header + 9000);
+    flits.push_back(ring.header(NODE + 2, 4, KIND_RESPONSE));
+    for (int i = 0; i < 11; i++)
+      flits.push_back(16'($urandom));
+    fork
+      ring.send_packet(flits, 0);
+      begin
+        wait_ring(2);
+        #(3.0);
+        pulse_resets(0, 1, RESET_MIN + 10.0);
+      end
+    join
+    wait_ring(4);
+    ring.check_unsolicited();
+
+    // a request in the first ring cycle after the synchronized ring release
+    pulse_resets(0, 1, RESET_MIN);
+    @(posedge ring_clk);
+    #(0.01);
+    read_expect(REG_ID, ID_VALUE);
+    wait (expected.size() == 0);
+    if (events[e].last_estimate == 0)
+      error("the symbol under the ring reset lost estimates");
+
+    // each reset in each cycle of a read and a write crossing
+    write_expect(REG_PORT_ENABLE, 32'h5, KIND_RESPONSE);
+    crossing_sweep(0, 0);
+    crossing_sweep(0, 1);
+    read_expect(REG_PORT_ENABLE, 32'h5);
+    crossing_sweep(1, 0);
+    crossing_sweep(1, 1);
+    read_expect(REG_PORT_ENABLE, 32'hF);
+
+    // tones while the synchronized core release is pending are ignored
+    tone_after_release(1, 0);
+    tone_after_release(2, 0);
+    tone_after_release(3, STATUS_STRAY);
+
+    // both resets at their minimum length from random states
+    for (int round = 0; round < 3; round++) begin
+      longint hit;
+      e = events.size();
+      events.push_back(new_event(round % symbols, cycle + 3000));
+      program_symbol(events[e].sym);
+      check_table_control();
+      events[e].programmed = 1;
+      fork
+        drive_one(e);
+        check_class(e);
+      join_none
+      hit = events[e].header + 1000 + $urandom % 11000;
+      wait_edge(hit);
+      fork
+        begin
+          int result;
+          int kind;
+          logic [31:0] data;
+          register_access(($urandom % 2) == 1, REG_THRESHOLD2, 32'($urandom) & 32'hFFFF, result, kind, data);
+        end
+        begin
+          wait_ring(1 + $urandom % 3);
+          #(($urandom % 4000) / 100.0);
+          pulse_resets(1, 1, RESET_MIN);
+          fork
+            header_after_release();
+            begin
+              @(posedge ring_clk);
+              #(0.01);
+              read_kind_expect(REG_ID, KIND_ERROR, "request in the first ring cycle after both resets");
+              wait_ring(10);
+              read_expect(REG_PORT_ENABLE, 32'hF);
+              read_expect(REG_SYMBOLS, 32'h1);
+            end
+          join
+        end
+      join
+      wait (expected.size() == 0);
+      mirror_known[REG_THRESHOLD2] = 0;
+    end
+  endtask
+
+  // main
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("case=%s", case_name))
+      case_name = test_name == "enables" || test_name == "registers" ? test_name : "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("program_at=%d", program_at))
+      program_at = 0;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 7.142;
+    void'($urandom(seed));
+    ring_phase = 1.0 + ($urandom % 37000) / 1000.0 + 0.000271828;
+    $display("test %s, case %s, seed %0d, core period %0.3f ns, ring phase %0.6f ns",
+             test_name, case_name, seed, core_period, ring_phase);
+    for (int a = 0; a < 4; a++)
+      tone_data[a] = '0;
+    foreach (mirror_known[i])
+      mirror_known[i] = 0;
+    foreach (loaded[t, w])
+      loaded[t][w] = 0;
+    foreach (streams_done[a])
+      streams_done[a] = 0;
+    checker_clear();
+
+    fork
+      forever #(core_period / 2.0) core_clk = ~core_clk;
+      begin
+        #(ring_phase);
+        forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
+      end
+    join_none
+
+    load_case();
+
+    // watchdog, in core cycles of the longest plan
+    case (test_name)
+      "workload": budget_cycles = 60000 + 6 * SPACING;
+      "stalls": budget_cycles = 60000 + 8 * (SPACING + 7500);
+      "enables": budget_cycles = 60000 + symbols * SPACING;
+      "registers": budget_cycles = 60000 + (symbols < 6 ? 6 : symbols) * SPACING;
+      "broken": budget_cycles = 60000 + 10 * SPACING;
+      "ring": budget_cycles = 90000 + 4 * SPACING;
+      default: budget_cycles = 60000 + 16 * SPACING;
+    endcase
+    fork
+      begin
+        #(budget_cycles * core_period);
+        $display("ERROR watchdog: run %s did not finish in %0d core cycles", test_name, budget_cycles);
+        $display("BENCH FAIL watchdog, %0d errors, %0d ring errors", errors, ring.errors);
+        $finish;
+      end
+    join_none
+
+    // power-on reset of both domains
+    #(3.3);
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    armed = 1;
+    ring.armed = 1;
+    #(200.0 + ($urandom % 1000) / 10.0);
+    ring_rst_n = 1'b1;
+    #(($urandom % 1000) / 10.0);
+    core_rst_n = 1'b1;
+    core_state_reset();
+    wait_ring(12);
+
+    case (test_name)
+      "workload": run_workload();
+      "stalls": run_stalls();
+      "enables": run_enables();
+      "registers": run_registers();
+      "resets": run_resets();
+      "broken": run_broken();
+      "ring": run_ring();
+      default: begin
+        $display("BENCH FAIL unknown test %s", test_name);
+        $finish;
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
