@@ -1,7 +1,7 @@
 package ce_pkg;
 
   // interpolator taps, accepted range 4 to 8
-  localparam int TAPS = 6;
+  localparam int TAPS = 4;
 
   localparam int TONES = 456;
   localparam int COMB_TONES = 228;
