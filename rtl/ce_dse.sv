@@ -50,6 +50,11 @@ module ce_dse (
   logic [1:0][25:0] pair1;
   logic [1:0][25:0] pair2;
 
+  logic        total_valid;
+  logic [24:0] total0;
+  logic [26:0] total1;
+  logic [26:0] total2;
+
   logic [25:0] accumulator0;
   logic [27:0] accumulator1;
   logic [27:0] accumulator2;
@@ -62,7 +67,7 @@ module ce_dse (
   logic [1:0]  decided;
 
   // datapath clock, running while taps, sums or the decision are in flight
-  assign clock_enable = start | |lane_busy | pair_valid | (state == NORMALIZE) | (state == DECIDE);
+  assign clock_enable = start | |lane_busy | pair_valid | total_valid | (state == NORMALIZE) | (state == DECIDE);
 
   ce_clock_gate u_clock_gate (
     .clk         (core_clk),
@@ -88,6 +93,7 @@ module ce_dse (
         armed <= armed & ~(cir_valid & cir_last);
         case (state)
           COLLECT: begin
+            // the last total is added in the cycle that leaves COLLECT
             if (armed == 4'd0 && lane_busy == 4'd0 && !pair_valid) begin
               state <= NORMALIZE;
               cycle <= 5'd0;
@@ -136,7 +142,7 @@ module ce_dse (
     );
   end
 
-  // lanes summed in pairs, zero between taps, so the accumulators add them unconditionally
+  // lanes summed in pairs, zero between taps, so the accumulators add the sums unconditionally
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_valid <= 1'b0;
@@ -155,6 +161,21 @@ module ce_dse (
     end
   end
 
+  // pairs summed, so that each accumulator adds one operand
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      total_valid <= 1'b0;
+      total0 <= 25'd0;
+      total1 <= 27'd0;
+      total2 <= 27'd0;
+    end else begin
+      total_valid <= pair_valid;
+      total0 <= 25'(pair0[0]) + 25'(pair0[1]);
+      total1 <= 27'($signed(pair1[0])) + 27'($signed(pair1[1]));
+      total2 <= 27'(pair2[0]) + 27'(pair2[1]);
+    end
+  end
+
   // normalization moves each leading one to the top, A1 by its sign
   assign shift0 = ~accumulator0[25];
   assign shift1 = accumulator1[27] == accumulator1[26];
@@ -170,9 +191,9 @@ module ce_dse (
       count1 <= 5'd0;
       count2 <= 5'd0;
     end else if (state == COLLECT) begin
-      accumulator0 <= accumulator0 + 26'(pair0[0]) + 26'(pair0[1]);
-      accumulator1 <= accumulator1 + 28'($signed(pair1[0])) + 28'($signed(pair1[1]));
-      accumulator2 <= accumulator2 + 28'(pair2[0]) + 28'(pair2[1]);
+      accumulator0 <= accumulator0 + 26'(total0);
+      accumulator1 <= accumulator1 + 28'($signed(total1));
+      accumulator2 <= accumulator2 + 28'(total2);
     end else if (state == NORMALIZE) begin
       if (shift0) begin
         accumulator0 <= {accumulator0[24:0], 1'b0};

@@ -28,7 +28,6 @@ module ce_dse_decision (
   logic [22:0] threshold_wide;
   logic [6:0]  fraction_a;
   logic [6:0]  fraction_b;
-  logic [15:0] product_next;
   logic [6:0]  down_x;
   logic [7:0]  down_y;
   logic [4:0]  down_next;
@@ -37,6 +36,11 @@ module ce_dse_decision (
   logic [6:0]  limit_fraction;
   logic [3:0]  limit_lead;
   logic        limit_zero;
+  logic [6:0]  operand_a;
+  logic [6:0]  operand_b;
+  logic [4:0]  operand_down;
+  logic        operand_zero;
+  logic [15:0] product_next;
   logic [15:0] product;
   logic [4:0]  down;
   logic        product_zero;
@@ -48,12 +52,12 @@ module ce_dse_decision (
   logic        square_high;
   logic [1:0]  exceeded;
 
-  // thresholds with their leading one at bit 7, one a step ahead of use
-  always_comb begin
+  // thresholds selected two steps ahead of use, then given their leading one at bit 7
+  always_ff @(posedge clk) begin
     case (step)
-      4'd3: threshold = threshold0;
-      4'd4: threshold = threshold1;
-      default: threshold = threshold2;
+      4'd1: threshold <= threshold0;
+      4'd2: threshold <= threshold1;
+      default: threshold <= threshold2;
     endcase
   end
 
@@ -78,10 +82,16 @@ module ce_dse_decision (
   assign down_x = {2'd0, count2} - {2'd0, count0} + 7'd4;
   assign down_y = {2'd0, count1, 1'b0} - {2'd0, count0, 1'b0} + 8'd4;
 
-  // operands of each step
+  // operands of each step: the A0 square first, since the threshold products need it
   always_comb begin
     case (step)
       4'd0: begin
+        fraction_a = fraction0;
+        fraction_b = fraction0;
+        product_zero_next = 1'b0;
+        down_next = 5'd0;
+      end
+      4'd1: begin
         fraction_a = fraction0;
         fraction_b = fraction2;
         product_zero_next = zero2;
@@ -93,7 +103,7 @@ module ce_dse_decision (
           down_next = down_x[4:0];
         end
       end
-      4'd1: begin
+      4'd2: begin
         fraction_a = fraction1;
         fraction_b = fraction1;
         product_zero_next = zero1;
@@ -105,12 +115,6 @@ module ce_dse_decision (
           down_next = down_y[4:0];
         end
       end
-      4'd2: begin
-        fraction_a = fraction0;
-        fraction_b = fraction0;
-        product_zero_next = 1'b0;
-        down_next = 5'd0;
-      end
       default: begin
         fraction_a = limit_fraction;
         fraction_b = square;
@@ -120,19 +124,27 @@ module ce_dse_decision (
     endcase
   end
 
+  // operands registered, so that the step decode and the multiplier take a cycle each
+  always_ff @(posedge clk) begin
+    operand_a <= fraction_a;
+    operand_b <= fraction_b;
+    operand_down <= down_next;
+    operand_zero <= product_zero_next;
+  end
+
   // the one multiplier, both leading ones known
   ce_logmul #(
     .WIDTH (8)
   ) u_product (
-    .a       ({1'b1, fraction_a}),
-    .b       ({1'b1, fraction_b}),
+    .a       ({1'b1, operand_a}),
+    .b       ({1'b1, operand_b}),
     .product (product_next)
   );
 
   always_ff @(posedge clk) begin
     product <= product_next;
-    down <= down_next;
-    product_zero <= product_zero_next;
+    down <= operand_down;
+    product_zero <= operand_zero;
   end
 
   // product in the frame, registered, then against the spread
@@ -143,12 +155,14 @@ module ce_dse_decision (
     framed_product <= framed;
     case (step)
       4'd2: begin
-        spread <= {2'd0, framed_product};
-      end
-      4'd3: begin
-        spread <= spread - {2'd0, framed_product};
         square <= product[15] ? product[14:8] : product[13:7];
         square_high <= product[15];
+      end
+      4'd4: begin
+        spread <= {2'd0, framed_product};
+      end
+      4'd5: begin
+        spread <= spread - {2'd0, framed_product};
       end
       4'd6: begin
         exceeded <= {1'b0, exceeds};

@@ -47,45 +47,64 @@ module ce_dse_lane (
 
   logic [9:0]  square_i;
   logic [9:0]  square_q;
-  logic [10:0] power;
 
   logic       valid2;
-  logic [4:0] fraction0_2;
-  logic [4:0] exponent0_2;
+  logic [9:0] square_i2;
+  logic [9:0] square_q2;
+  logic [3:0] shift2;
   logic       negative2;
   logic       zero2;
   logic [2:0] delay_lead2;
   logic [5:0] delay_fraction2;
 
-  logic [13:0] product1;
+  logic [10:0] power;
 
   logic       valid3;
   logic [4:0] fraction0_3;
   logic [4:0] exponent0_3;
-  logic [4:0] fraction1_3;
-  logic [5:0] exponent1_3;
   logic       negative3;
   logic       zero3;
   logic [2:0] delay_lead3;
   logic [5:0] delay_fraction3;
 
+  logic [13:0] product1;
+
+  logic       valid4;
+  logic [4:0] fraction0_4;
+  logic [4:0] exponent0_4;
+  logic [4:0] fraction1_4;
+  logic [5:0] exponent1_4;
+  logic       negative4;
+  logic       zero4;
+  logic [2:0] delay_lead4;
+  logic [5:0] delay_fraction4;
+
   logic [13:0] product2;
+
+  logic       valid5;
+  logic [4:0] fraction0_5;
+  logic [4:0] exponent0_5;
+  logic [4:0] fraction1_5;
+  logic [5:0] exponent1_5;
+  logic [4:0] fraction2_5;
+  logic [5:0] exponent2_5;
+  logic       negative5;
+  logic       zero5;
 
   logic       take1;
   logic       take2;
-  logic [5:0] exponent2;
   logic [8:0] early0;
   logic [8:0] early1;
   logic [8:0] early2;
 
-  logic       valid4;
-  logic [8:0] early0_4;
-  logic [2:0] late0_4;
-  logic [8:0] early1_4;
-  logic [2:0] late1_4;
-  logic [8:0] early2_4;
-  logic [2:0] late2_4;
-  logic       subtract4;
+  logic       valid6;
+  logic [8:0] early0_6;
+  logic [2:0] late0_6;
+  logic [8:0] early1_6;
+  logic [2:0] late1_6;
+  logic [8:0] early2_6;
+  logic [2:0] late2_6;
+  logic       subtract6;
 
   logic [27:0] shifted0;
   logic [56:0] shifted1;
@@ -165,10 +184,7 @@ module ce_dse_lane (
     .product (square_q)
   );
 
-  assign power = square_i + square_q;
-
-  // stage 2: power mantissa, leading one at bit 8, 9 or 10. Exponents are kept
-  // from the lowest grid position a mantissa can reach: X0 - 3, X1 - 9, X2 - 14.
+  // stage 2: the squares, and the delay magnitude with its leading one
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid2 <= 1'b0;
@@ -178,30 +194,19 @@ module ce_dse_lane (
   end
 
   always_ff @(posedge clk) begin
-    if (power[10]) begin
-      fraction0_2 <= power[9:5];
-    end else if (power[9]) begin
-      fraction0_2 <= power[8:4];
-    end else begin
-      fraction0_2 <= power[7:3];
-    end
-    exponent0_2 <= {shift1, 1'b0} + {3'd0, power[10], power[9] & ~power[10]};
+    square_i2 <= square_i;
+    square_q2 <= square_q;
+    shift2 <= shift1;
     negative2 <= delay1[7];
     zero2 <= ~|delay1;
     delay_lead2 <= distance_lead;
     delay_fraction2 <= distance_normal[5:0];
   end
 
-  // power times delay
-  ce_logmul #(
-    .WIDTH (7)
-  ) u_product1 (
-    .a       ({2'b01, fraction0_2}),
-    .b       ({1'b1, delay_fraction2}),
-    .product (product1)
-  );
+  assign power = square_i2 + square_q2;
 
-  // stage 3
+  // stage 3: power mantissa, leading one at bit 8, 9 or 10. Exponents are kept
+  // from the lowest grid position a mantissa can reach: X0 - 3, X1 - 9, X2 - 14.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid3 <= 1'b0;
@@ -211,70 +216,122 @@ module ce_dse_lane (
   end
 
   always_ff @(posedge clk) begin
-    fraction0_3 <= fraction0_2;
-    exponent0_3 <= exponent0_2;
-    fraction1_3 <= product1[12] ? product1[11:7] : product1[10:6];
-    exponent1_3 <= {1'b0, exponent0_2} + {3'd0, delay_lead2} + {5'd0, product1[12]} - 6'd6;
+    if (power[10]) begin
+      fraction0_3 <= power[9:5];
+    end else if (power[9]) begin
+      fraction0_3 <= power[8:4];
+    end else begin
+      fraction0_3 <= power[7:3];
+    end
+    exponent0_3 <= {shift2, 1'b0} + {3'd0, power[10], power[9] & ~power[10]};
     negative3 <= negative2;
     zero3 <= zero2;
     delay_lead3 <= delay_lead2;
     delay_fraction3 <= delay_fraction2;
   end
 
-  // power times the square of the delay
+  // power times delay
   ce_logmul #(
     .WIDTH (7)
-  ) u_product2 (
-    .a       ({2'b01, fraction1_3}),
+  ) u_product1 (
+    .a       ({2'b01, fraction0_3}),
     .b       ({1'b1, delay_fraction3}),
-    .product (product2)
+    .product (product1)
   );
 
-  // a term is dropped below its grid, and P1 and P2 at delay zero
-  assign take1 = valid3 & ~zero3 & ~exponent1_3[5];
-  assign exponent2 = exponent1_3 + {3'd0, delay_lead3} + {5'd0, product2[12]} - 6'd5;
-  assign take2 = valid3 & ~zero3 & ~exponent2[5];
-
-  // first two shift steps here, to shorten the sum's path
-  assign early0 = 9'(valid3 ? {1'b1, fraction0_3} : 6'd0) << exponent0_3[1:0];
-  assign early1 = 9'(take1 ? {1'b1, fraction1_3} : 6'd0) << exponent1_3[1:0];
-  assign early2 = 9'(take2 ? {1'b1, product2[12] ? product2[11:7] : product2[10:6]} : 6'd0) << exponent2[1:0];
-
-  // stage 4: the mantissas feed the sums directly, so they are reset to keep power-up contents out
+  // stage 4
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid4 <= 1'b0;
-      early0_4 <= 9'd0;
-      early1_4 <= 9'd0;
-      early2_4 <= 9'd0;
-      subtract4 <= 1'b0;
     end else begin
       valid4 <= valid3;
-      early0_4 <= early0;
-      early1_4 <= early1 ^ {9{take1 & negative3}};
-      early2_4 <= early2;
-      subtract4 <= take1 & negative3;
     end
   end
 
   always_ff @(posedge clk) begin
-    late0_4 <= exponent0_3[4:2];
-    late1_4 <= exponent1_3[4:2];
-    late2_4 <= exponent2[4:2];
+    fraction0_4 <= fraction0_3;
+    exponent0_4 <= exponent0_3;
+    fraction1_4 <= product1[12] ? product1[11:7] : product1[10:6];
+    exponent1_4 <= {1'b0, exponent0_3} + {3'd0, delay_lead3} + {5'd0, product1[12]} - 6'd6;
+    negative4 <= negative3;
+    zero4 <= zero3;
+    delay_lead4 <= delay_lead3;
+    delay_fraction4 <= delay_fraction3;
+  end
+
+  // power times the square of the delay
+  ce_logmul #(
+    .WIDTH (7)
+  ) u_product2 (
+    .a       ({2'b01, fraction1_4}),
+    .b       ({1'b1, delay_fraction4}),
+    .product (product2)
+  );
+
+  // stage 5
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid5 <= 1'b0;
+    end else begin
+      valid5 <= valid4;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fraction0_5 <= fraction0_4;
+    exponent0_5 <= exponent0_4;
+    fraction1_5 <= fraction1_4;
+    exponent1_5 <= exponent1_4;
+    fraction2_5 <= product2[12] ? product2[11:7] : product2[10:6];
+    exponent2_5 <= exponent1_4 + {3'd0, delay_lead4} + {5'd0, product2[12]} - 6'd5;
+    negative5 <= negative4;
+    zero5 <= zero4;
+  end
+
+  // a term is dropped below its grid, and P1 and P2 at delay zero
+  assign take1 = valid5 & ~zero5 & ~exponent1_5[5];
+  assign take2 = valid5 & ~zero5 & ~exponent2_5[5];
+
+  // first two shift steps here, to shorten the sum's path
+  assign early0 = 9'(valid5 ? {1'b1, fraction0_5} : 6'd0) << exponent0_5[1:0];
+  assign early1 = 9'(take1 ? {1'b1, fraction1_5} : 6'd0) << exponent1_5[1:0];
+  assign early2 = 9'(take2 ? {1'b1, fraction2_5} : 6'd0) << exponent2_5[1:0];
+
+  // stage 6: the mantissas feed the sums directly, so they are reset to keep power-up contents out
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid6 <= 1'b0;
+      early0_6 <= 9'd0;
+      early1_6 <= 9'd0;
+      early2_6 <= 9'd0;
+      subtract6 <= 1'b0;
+    end else begin
+      valid6 <= valid5;
+      early0_6 <= early0;
+      early1_6 <= early1 ^ {9{take1 & negative5}};
+      early2_6 <= early2;
+      subtract6 <= take1 & negative5;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    late0_6 <= exponent0_5[4:2];
+    late1_6 <= exponent1_5[4:2];
+    late2_6 <= exponent2_5[4:2];
   end
 
   // terms on the accumulator grids
-  assign shifted0 = 28'(early0_4) << {late0_4, 2'b00};
-  assign shifted1 = {{20{subtract4}}, early1_4, {28{subtract4}}} >> (5'd28 - {late1_4, 2'b00});
-  assign shifted2 = 31'(early2_4) << {late2_4, 2'b00};
+  assign shifted0 = 28'(early0_6) << {late0_6, 2'b00};
+  assign shifted1 = {{20{subtract6}}, early1_6, {28{subtract6}}} >> (5'd28 - {late1_6, 2'b00});
+  assign shifted2 = 31'(early2_6) << {late2_6, 2'b00};
 
   // P1 terms of negative delays in ones' complement, filled with ones, the +1 added by the sum
   assign term0 = shifted0[27:5];
-  assign term1 = {subtract4, shifted1[28:5]};
-  assign term1_negative = subtract4;
+  assign term1 = {subtract6, shifted1[28:5]};
+  assign term1_negative = subtract6;
   assign term2 = shifted2[30:6];
 
-  assign busy = tap_valid | valid1 | valid2 | valid3 | valid4;
-  assign term_valid = valid4;
+  assign busy = tap_valid | valid1 | valid2 | valid3 | valid4 | valid5 | valid6;
+  assign term_valid = valid6;
 
 endmodule
