@@ -88,7 +88,8 @@
       "+test=resets +seed=2",
       "+test=broken +seed=1",
       "+test=broken +seed=2",
-      "+test=ring"
+      "+test=ring",
+      "+test=coefficients"
     ]
   },
   "spec": "doc/interface.rst",

@@ -457,6 +457,11 @@ module shuksan_ce #(
   logic [3:0]        ant_stat_ingest_ready;
   logic [3:0]        ant_stat_ingest_done;
   logic [3:0][3:0]   ant_stat_port_ready;
+  logic [3:0]        near_cir_valid;
+  logic [3:0]        near_cir_comb;
+  logic [3:0][7:0]   near_cir_index;
+  logic [3:0][31:0]  near_cir_data;
+  logic [3:0]        near_cir_last;
   logic [3:0]        ant_cir_valid;
   logic [3:0]        ant_cir_comb;
   logic [3:0][7:0]   ant_cir_index;
@@ -477,7 +482,7 @@ module shuksan_ce #(
         stat_ingest_ready[a] <= 1'b0;
         stat_ingest_done[a] <= 1'b0;
         stat_port_ready[a] <= '0;
-        cir_valid[a] <= 1'b0;
+        near_cir_valid[a] <= 1'b0;
         rd_valid[a] <= 1'b0;
       end else begin
         near_sym_start[a] <= sym_start;
@@ -488,7 +493,7 @@ module shuksan_ce #(
         stat_ingest_ready[a] <= ant_stat_ingest_ready[a];
         stat_ingest_done[a] <= ant_stat_ingest_done[a];
         stat_port_ready[a] <= ant_stat_port_ready[a];
-        cir_valid[a] <= ant_cir_valid[a];
+        near_cir_valid[a] <= ant_cir_valid[a];
         rd_valid[a] <= ant_rd_valid[a];
       end
     end
@@ -501,12 +506,30 @@ module shuksan_ce #(
       near_cfg_window_pre[a] <= cfg_window_pre;
       near_cfg_window_post[a] <= cfg_window_post;
       near_rd_port[a] <= rd_port;
-      cir_comb[a] <= ant_cir_comb[a];
-      cir_index[a] <= ant_cir_index[a];
-      cir_data[a] <= ant_cir_data[a];
-      cir_last[a] <= ant_cir_last[a];
+      near_cir_comb[a] <= ant_cir_comb[a];
+      near_cir_index[a] <= ant_cir_index[a];
+      near_cir_data[a] <= ant_cir_data[a];
+      near_cir_last[a] <= ant_cir_last[a];
       rd_data[a] <= ant_rd_data[a];
       rd_last[a] <= ant_rd_last[a];
+    end
+
+    // The taps have no ready, so a second register in the channel costs
+    // nothing but a cycle. It halves the wire from the north partitions to
+    // the estimator in the south strip.
+    always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+      if (!core_rst_sync_n) begin
+        cir_valid[a] <= 1'b0;
+      end else begin
+        cir_valid[a] <= near_cir_valid[a];
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      cir_comb[a] <= near_cir_comb[a];
+      cir_index[a] <= near_cir_index[a];
+      cir_data[a] <= near_cir_data[a];
+      cir_last[a] <= near_cir_last[a];
     end
   end
 

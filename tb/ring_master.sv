@@ -34,6 +34,10 @@ module ring_master #(
   int last_source = 0;
   int resets_seen = 0;
 
+  // ring edge after which the last packet's first flit was driven
+  int packets_sent = 0;
+  real packet_edge = 0.0;
+
   // a packet marked here must not come out of the node
   logic ring_in_mark = 1'b0;
 
@@ -153,6 +157,10 @@ module ring_master #(
   task automatic send(input logic [15:0] flits[$], input bit mark);
     foreach (flits[i]) begin
       @(posedge ring_clk);
+      if (i == 0) begin
+        packet_edge = $realtime;
+        packets_sent++;
+      end
       #(DRIVE_DELAY);
       ring_in_valid = 1'b1;
       ring_in_data = flits[i];

@@ -54,6 +54,10 @@ module shuksan_ce_tb;
   localparam int ACT_JUNK = 3;
   localparam int ACT_TABLES = 4;
   localparam int ACT_PASSING = 5;
+  localparam int ACT_COLLIDE = 6;
+
+  // a DMRS_ID write lands this many core cycles either side of the header
+  localparam int RACE_SPAN = 4;
 
   // run options
   string test_name;
@@ -160,6 +164,13 @@ module shuksan_ce_tb;
     longint first_estimate;
     longint last_estimate;
     int transfers;
+    int alternate;
+    int misses;
+    int alternate_misses;
+    int outcome;
+    int race;
+    bit hold;
+    longint release_at;
   } event_t;
 
   typedef struct {
@@ -196,8 +207,15 @@ module shuksan_ce_tb;
   int short_stalls = 0;
   int long_stalls = 0;
 
-  always @(posedge core_clk)
+  // the last core edge, for placing events against ring edges
+  real core_edge_time = 0.0;
+  longint core_edge_cycle = 0;
+
+  always @(posedge core_clk) begin
+    core_edge_time = $realtime;
+    core_edge_cycle = cycle;
     cycle <= cycle + 1;
+  end
 
   function automatic void error(string message);
     errors++;
@@ -289,6 +307,7 @@ module shuksan_ce_tb;
   function automatic void check_transfer();
     int e;
     int s;
+    int index;
     logic [63:0] want;
     if (expected.size() == 0) begin
       error($sformatf("estimate with none expected: antenna %0d port %0d index %0d data %h",
@@ -299,13 +318,18 @@ module shuksan_ce_tb;
     s = events[e].sym;
     if (events[e].transfers == 0)
       events[e].first_estimate = cycle;
-    want = case_estimates[((4*s + stream_port)*4 + stream_antenna)*PAIRS + stream_index];
+    index = (stream_port*4 + stream_antenna)*PAIRS + stream_index;
+    want = case_estimates[16*PAIRS*s + index];
     if (est_antenna != 2'(stream_antenna) || est_port != 2'(stream_port)
         || est_index != 8'(stream_index) || est_last != (stream_index == PAIRS - 1))
       error($sformatf("event %0d: antenna %0d port %0d index %0d last %b, expected %0d %0d %0d %b",
                       e, est_antenna, est_port, est_index, est_last,
                       stream_antenna, stream_port, stream_index, stream_index == PAIRS - 1));
-    else if (events[e].check_data && est_data !== want) begin
+    else if (events[e].alternate >= 0) begin
+      // either symbol may be the one taken, so the verdict waits for the last estimate
+      events[e].misses += int'(est_data !== want);
+      events[e].alternate_misses += int'(est_data !== case_estimates[16*PAIRS*events[e].alternate + index]);
+    end else if (events[e].check_data && est_data !== want) begin
       if (stream_mismatches == 0)
         error($sformatf("event %0d symbol %0d antenna %0d port %0d index %0d: data %h, expected %h",
                         e, s, stream_antenna, stream_port, stream_index, est_data, want));
@@ -326,6 +350,12 @@ module shuksan_ce_tb;
         stream_antenna = 0;
         stream_port = next_port(enables(s), stream_port + 1);
         if (stream_port == 4) begin
+          if (events[e].alternate >= 0) begin
+            events[e].outcome = events[e].misses == 0 ? 0 : events[e].alternate_misses == 0 ? 1 : -1;
+            if (events[e].outcome < 0)
+              error($sformatf("event %0d: estimates match neither symbol %0d (%0d differ) nor symbol %0d (%0d differ)",
+                              e, s, events[e].misses, events[e].alternate, events[e].alternate_misses));
+          end
           events[e].last_estimate = cycle;
           events[e].released = 1;
           void'(expected.pop_front());
@@ -333,6 +363,20 @@ module shuksan_ce_tb;
         end
       end
     end
+  endfunction
+
+  // The last stream of a held event stops with index 225 offered, which
+  // leaves index 227 inside the interpolator, so the next symbol's
+  // coefficient load waits for the release.
+  function automatic bit hold_offer();
+    int e;
+    if (expected.size() == 0)
+      return 0;
+    e = expected[0];
+    if (!events[e].hold || stream_antenna != 3 || stream_index != PAIRS - 3
+        || next_port(enables(events[e].sym), stream_port + 1) != 4)
+      return 0;
+    return events[e].release_at == 0 || cycle < events[e].release_at;
   endfunction
 
   // over twelve streams of an antenna every position gets a one-cycle and a long stall
@@ -396,7 +440,7 @@ module shuksan_ce_tb;
         end
       end
       case (ready_mode)
-        READY_HIGH: est_ready <= 1'b1;
+        READY_HIGH: est_ready <= !hold_offer();
         READY_RANDOM: est_ready <= ($urandom % 16) != 0;
         default: est_ready <= stall_ready();
       endcase
@@ -458,6 +502,18 @@ module shuksan_ce_tb;
                write ? "write" : "read", address, data, result, kind, response);
   endtask
 
+  // bits of a register that read back what was written
+  function automatic logic [31:0] written_bits(logic [15:0] address);
+    case (address)
+      REG_DMRS_ID: return 32'h0001_FFFF;
+      REG_CRB_OFFSET: return 32'h0000_01FF;
+      REG_PORT_ENABLE: return 32'h0000_000F;
+      REG_WINDOW: return 32'h0000_FF7F;
+      REG_THRESHOLD0, REG_THRESHOLD1, REG_THRESHOLD2: return 32'h0000_FFFF;
+      default: return 32'hFFFF_FFFF;
+    endcase
+  endfunction
+
   task automatic write_expect(input logic [15:0] address, input logic [31:0] data, input int want_kind);
     int result;
     int kind;
@@ -469,7 +525,7 @@ module shuksan_ce_tb;
     if (address <= REG_SYMBOLS)
       mirror_known[address] = result == RESULT_FULL && kind == KIND_RESPONSE;
     if (result == RESULT_FULL && kind == KIND_RESPONSE && address <= REG_SYMBOLS)
-      mirror[address] = data;
+      mirror[address] = data & written_bits(address);
   endtask
 
   task automatic read_register(input logic [15:0] address, output logic [31:0] data, output int kind);
@@ -567,6 +623,16 @@ module shuksan_ce_tb;
         error($sformatf("TABLE_CONTROL %h: table %0d in use should read %0d", data, t, state[t] == 1));
   endtask
 
+  // every setting read back against what was written, or its reset value
+  task automatic check_settings();
+    logic [15:0] settings [8];
+    settings = '{REG_DMRS_ID, REG_CRB_OFFSET, REG_PORT_ENABLE, REG_WINDOW,
+                 REG_THRESHOLD0, REG_THRESHOLD1, REG_THRESHOLD2, REG_TABLE_HIGH};
+    foreach (settings[i])
+      if (mirror_known[settings[i]])
+        read_expect(settings[i], mirror[settings[i]]);
+  endtask
+
   task automatic program_symbol(int s);
     update_register(REG_DMRS_ID, {15'b0, param(s, 3)[0], param(s, 2)[15:0]});
     update_register(REG_CRB_OFFSET, {23'b0, param(s, 4)[8:0]});
@@ -577,6 +643,7 @@ module shuksan_ce_tb;
     update_register(REG_THRESHOLD2, {16'b0, param(s, 10)[15:0]});
     if (table_of(s) != select_next)
       swap_tables();
+    check_settings();
   endtask
 
   // the words of a class that the interpolator reads: 2 TAPS sets of two words
@@ -665,6 +732,13 @@ module shuksan_ce_tb;
     ev.first_estimate = 0;
     ev.last_estimate = 0;
     ev.transfers = 0;
+    ev.alternate = -1;
+    ev.misses = 0;
+    ev.alternate_misses = 0;
+    ev.outcome = -1;
+    ev.race = 0;
+    ev.hold = 0;
+    ev.release_at = 0;
     plan_tones(ev, SPAN - 10 - $urandom % 1500, LEAD + 4, 200);
     return ev;
   endfunction
@@ -885,6 +959,7 @@ module shuksan_ce_tb;
         ACT_JUNK: junk_writes();
         ACT_TABLES: table_probe();
         ACT_PASSING: passing_traffic(act.arg);
+        ACT_COLLIDE: collide_load(act.ev, act.arg & 1, act.arg >>> 1);
         default: ;
       endcase
     end
@@ -1200,8 +1275,12 @@ module shuksan_ce_tb;
     logic [15:0] flits[$];
     read_expect(REG_ID, ID_VALUE);
     read_expect(REG_DMRS_ID, 32'h0);
+    read_expect(REG_CRB_OFFSET, 32'h0);
     read_expect(REG_PORT_ENABLE, 32'hF);
     read_expect(REG_WINDOW, 32'h4008);
+    read_expect(REG_THRESHOLD0, 32'h0);
+    read_expect(REG_THRESHOLD1, 32'h0);
+    read_expect(REG_THRESHOLD2, 32'h0);
     read_expect(REG_STATUS, 32'h0);
     read_expect(REG_CLASS, 32'h0);
     read_expect(REG_SYMBOLS, 32'h0);
@@ -1620,12 +1699,197 @@ module shuksan_ce_tb;
     end
   endtask
 
+  // random full-range tables, table reads in coefficient loads, and DMRS_ID against the header
+
+  // a loaded word outside class cls whose value no word of that class holds
+  function automatic int collision_word(int t, int cls);
+    int start;
+    start = $urandom % 256;
+    for (int i = 0; i < 256; i++) begin
+      int w;
+      bit clash;
+      w = (start + i) % 256;
+      if (!loaded[t][w] || w / 32 == cls)
+        continue;
+      clash = 0;
+      for (int v = 32*cls; v < 32*cls + 32; v++)
+        clash |= word_needed(v, cls) && table_word(t, v) == table_word(t, w);
+      if (!clash)
+        return w;
+    end
+    return -1;
+  endfunction
+
+  // The first core edge after the ring edge that launched the last packet,
+  // plus the given number of ring cycles.
+  function automatic longint core_edge_after(int ring_cycles);
+    real at;
+    at = ring.packet_edge + ring_cycles * RING_PERIOD;
+    return core_edge_cycle + longint'($floor((at - core_edge_time) / core_period)) + 1;
+  endfunction
+
+  // The node's crossing puts a table read on the table in the cycle from the
+  // fourth core edge after the ring edge four ring cycles past the one that
+  // launched its header flit. The held stream of the previous event is
+  // released so that the load, which starts five cycles after the release,
+  // is half done then, and the offsets spread the reads over the load.
+  task automatic collide_load(int e, bit other, int offset);
+    int t;
+    int w;
+    int cls;
+    int kind;
+    int sent;
+    int load_words;
+    logic [31:0] data;
+    longint limit;
+    cls = class_of(events[e].sym);
+    t = table_of(events[e].sym) ^ int'(other);
+    w = collision_word(t, cls);
+    load_words = 2 * case_taps * ((case_taps + 3) / 4);
+    limit = cycle + 8000;
+
+    // the previous event holds its last stream and this one has its class
+    while (!(expected.size() != 0 && expected[0] == e - 1 && hold_offer()) && cycle < limit)
+      wait_cycles(20);
+    kind = -1;
+    data = '0;
+    while (cycle < limit && !(kind == KIND_RESPONSE && data == {23'b0, 1'b1, 6'b0, 2'(cls)})) begin
+      wait_cycles(100);
+      read_register(REG_CLASS, data, kind);
+    end
+    if (cycle >= limit || w < 0) begin
+      error($sformatf("event %0d: no table read in its coefficient load (word %0d, CLASS %h)", e, w, data));
+      events[e - 1].release_at = cycle;
+      return;
+    end
+
+    sent = ring.packets_sent;
+    fork
+      check_table_word(t, w);
+      begin
+        wait (ring.packets_sent != sent);
+        events[e - 1].release_at = core_edge_after(4) + 3 - 5 - load_words / 2 + offset;
+      end
+    join
+    if (verbose)
+      $display("core %0d: table %0d word %0d read in the load of table %0d, release at %0d",
+               cycle, t, w, table_of(events[e].sym), events[e - 1].release_at);
+  endtask
+
+  // The node's crossing makes a register write take effect at the fourth
+  // core edge after the ring edge six ring cycles past the one that launched
+  // its header flit. The headers of the sweep are placed from RACE_SPAN
+  // cycles before that edge to RACE_SPAN after it. Each symbol must use the
+  // old or the new DMRS_ID whole, the later headers the new one, and the
+  // sweep must see both.
+  task automatic race_sweep(int first, int second);
+    int from;
+    bit seen_old;
+    bit seen_new;
+    bit ordered;
+    string line;
+    longint next_header;
+    logic [31:0] racing;
+    load_class(table_of(first), class_of(first));
+    load_class(table_of(second), class_of(second));
+    racing = {15'b0, param(second, 3)[0], param(second, 2)[15:0]};
+    from = events.size();
+    next_header = events[from - 1].header + SPACING;
+    for (int d = -RACE_SPAN; d <= RACE_SPAN; d++) begin
+      int e;
+      int sent;
+      e = events.size();
+      events.push_back(new_event(first, next_header));
+      events[e].alternate = second;
+      events[e].race = d;
+      events[e].programmed = 1;
+      program_symbol(first);
+      wait_edge(next_header - 40);
+      wait (!ring.busy);
+      sent = ring.packets_sent;
+      fork
+        write_expect(REG_DMRS_ID, racing, KIND_RESPONSE);
+        begin
+          wait (ring.packets_sent != sent);
+          events[e].header = core_edge_after(6) + 3 + d;
+          wait_edge(events[e].header - 1);
+          fork
+            automatic int race_event = e;
+            drive_symbol(race_event);
+            check_class(race_event);
+          join_none
+        end
+      join
+      next_header = events[e].header + SPACING;
+    end
+    wait (expected.size() == 0);
+
+    line = "";
+    seen_old = 0;
+    seen_new = 0;
+    ordered = 1;
+    for (int e = from; e < events.size(); e++) begin
+      string taken;
+      taken = events[e].outcome == 0 ? "old" : events[e].outcome == 1 ? "new" : "neither";
+      line = {line, $sformatf(" %0d %s", events[e].race, taken)};
+      ordered &= !(seen_new && events[e].outcome == 0);
+      seen_old |= events[e].outcome == 0;
+      seen_new |= events[e].outcome == 1;
+    end
+    $display("DMRS_ID write against the header, by offset:%s", line);
+    if (!ordered)
+      error("a header took the old DMRS_ID after an earlier header had taken the new one");
+    if (!seen_old || !seen_new)
+      error("the sweep did not cross the header snapshot, so the write's landing is not where the bench puts it");
+  endtask
+
+  task automatic run_coefficients();
+    int first;
+    int second;
+    int pairs;
+    int offsets [7];
+    first = symbols - 2;
+    second = symbols - 1;
+    pairs = 0;
+    for (int s = 0; s < first; s++)
+      pairs |= 1 << (4*table_of(s) + class_of(s));
+    if (first < 8 || pairs != 255)
+      error($sformatf("case %s lacks a table and class pair: %b", case_name, 8'(pairs)));
+    for (int s = 1; s < first; s++)
+      if (class_of(s) == class_of(s - 1))
+        error($sformatf("case %s: symbols %0d and %0d share a class, so CLASS cannot show the decision",
+                        case_name, s - 1, s));
+    for (int i = 0; i < 12; i++)
+      if ((i == 2) == (param(first, i) == param(second, i)))
+        error($sformatf("case %s: the last two symbols must differ in N_ID alone (line %0d)", case_name, i));
+
+    // each table and class pair, each coefficient load met by a table read
+    events.delete();
+    actions.delete();
+    for (int i = 0; i < first; i++) begin
+      event_t ev;
+      ev = new_event(i, longint'(i) * SPACING);
+      plan_tones(ev, 700, LEAD + 4, 200);
+      ev.hold = i + 1 < first;
+      events.push_back(ev);
+    end
+    standard_actions(3000);
+    offsets = '{-3, 0, 0, 3, -2, -1, 2};
+    for (int i = 1; i < first; i++)
+      add_action(events[i].header + LEAD + 2500, ACT_COLLIDE, i, 2*offsets[(i - 1) % 7] + int'(i % 3 == 2));
+    ready_mode = READY_HIGH;
+    start_plan();
+    run_events();
+
+    race_sweep(first, second);
+  endtask
+
   // main
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("case=%s", case_name))
-      case_name = test_name == "enables" || test_name == "registers" ? test_name : "workload";
+      case_name = test_name inside {"enables", "registers", "resets", "coefficients"} ? test_name : "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     verbose = $test$plusargs("verbose");
@@ -1665,6 +1929,7 @@ module shuksan_ce_tb;
       "registers": budget_cycles = 60000 + (symbols < 6 ? 6 : symbols) * SPACING;
       "broken": budget_cycles = 60000 + 10 * SPACING;
       "ring": budget_cycles = 90000 + 4 * SPACING;
+      "coefficients": budget_cycles = 60000 + (symbols + 2*RACE_SPAN + 1) * SPACING;
       default: budget_cycles = 60000 + 16 * SPACING;
     endcase
     fork
@@ -1697,6 +1962,7 @@ module shuksan_ce_tb;
       "resets": run_resets();
       "broken": run_broken();
       "ring": run_ring();
+      "coefficients": run_coefficients();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;

@@ -16,6 +16,7 @@ from shuksan_model import estimator  # noqa: E402
 from shuksan_model.estimator import SymbolParams  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases")
+CASE_NAMES = ("workload", "edges", "enables", "registers", "single", "resets", "coefficients")
 PACKAGE = os.path.join(ROOT, "rtl", "ce_pkg.sv")
 
 # 12 comb tones from each band edge are left out of the accuracy figures,
@@ -465,7 +466,7 @@ def test_taps_read_from_package():
 def test_cases_are_current(tmp_path):
     import gen_cases
     gen_cases.generate(str(tmp_path), PACKAGE)
-    for name in ("workload", "edges", "enables", "registers", "single"):
+    for name in CASE_NAMES:
         for file in cases.FILES:
             with open(os.path.join(CASES, name, file)) as committed, \
                     open(os.path.join(tmp_path, name, file)) as fresh:
@@ -474,7 +475,7 @@ def test_cases_are_current(tmp_path):
 
 def test_cases_replay():
     taps = cases.read_taps(PACKAGE)
-    for name in ("workload", "edges", "enables", "registers", "single"):
+    for name in CASE_NAMES:
         case = cases.read_case(os.path.join(CASES, name))
         assert case["taps"] == taps
         for s in range(case["symbols"]):
@@ -510,6 +511,59 @@ def test_cases_cover_their_purpose():
     banks = np.stack([ingest.despread(edges["tones"][0, a], bits) for a in range(4)])
     assert (banks == 4096).any()
 
-    for name in ("workload", "edges", "enables", "registers", "single"):
+    # the symbol after a core reset finds every register at its reset value
+    resets = cases.read_case(os.path.join(CASES, "resets"))
+    assert list(resets["params"][0, 2:12]) == [0, 0, 0, 0xF, 8, 64, 0, 0, 0, 0]
+
+    for name in CASE_NAMES:
         with open(os.path.join(CASES, name, "case.hex")) as source:
             assert source.readline().rstrip("\n") == cases.HEADER
+
+
+def booth_digits(value):
+    """The eight radix-4 Booth digits of a 16-bit coefficient, as 3-bit patterns."""
+    extended = (int(value) & 0xFFFF) << 1
+    return [(extended >> (2 * digit)) & 7 for digit in range(8)]
+
+
+def test_coefficients_case_reaches_every_product():
+    case = cases.read_case(os.path.join(CASES, "coefficients"))
+    taps = case["taps"]
+    pairs = [(int(t), int(c)) for t, c in case["params"][:-2, [11, 12]]]
+    assert sorted(pairs) == [(t, c) for t in range(2) for c in range(4)]
+
+    # each digit of each interior coefficient meets every Booth pattern
+    patterns = {}
+    for table, cls in pairs:
+        sets = coefficients.coefficient_sets(case["tables"][table], cls, taps)
+        for phase in range(2):
+            for j in range(taps):
+                for digit, pattern in enumerate(booth_digits(sets[phase, 0, j])):
+                    patterns.setdefault((phase, j, digit), set()).add(pattern)
+    assert len(patterns) == 2 * taps * 8
+    for (phase, j, digit), seen in patterns.items():
+        assert len(seen) == (4 if digit == 0 else 8), (phase, j, digit)
+
+    # both saturation limits in each phase and each of I and Q
+    reached = set()
+    for s in range(case["symbols"]):
+        for port in range(4):
+            for word in case["estimates"][s, port].ravel():
+                for half, pair in enumerate(interp.unpack(int(word))):
+                    for part, value in enumerate(pair):
+                        if value in (32767, -32768):
+                            reached.add((half ^ (port // 2), part, value))
+    assert reached == {(phase, part, value) for phase in range(2) for part in range(2)
+                       for value in (32767, -32768)}
+
+    # thresholds in several orders, descending among them
+    orders = {tuple(np.argsort(t, kind="stable")) for t in case["params"][:-2, 8:11]}
+    assert len(orders) >= 4 and (2, 1, 0) in orders
+
+    # the last two symbols share their tones and differ in N_ID alone
+    first, second = case["params"][-2], case["params"][-1]
+    assert first[2] != second[2]
+    assert np.array_equal(np.delete(first, [2, 12]), np.delete(second, [2, 12]))
+    assert first[12] == second[12]
+    assert np.array_equal(case["tones"][-2], case["tones"][-1])
+    assert np.mean(case["estimates"][-2] != case["estimates"][-1]) > 0.9
