@@ -1,0 +1,106 @@
+PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD := $(PROJECT)/build
+BLOCK ?= ce_antenna
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR = /tmp
+
+# sources: the package first, then every unit and the IHP wrappers
+RTL_FILES ?= $(PROJECT)/rtl/ce_pkg.sv \
+	$(filter-out $(PROJECT)/rtl/ce_pkg.sv,$(wildcard $(PROJECT)/rtl/*.sv)) \
+	$(wildcard $(PROJECT)/rtl/ihp/*.sv)
+
+# one ORFS run per block, with its products under build/BLOCK
+WORK = $(BUILD)/$(BLOCK)
+RESULTS = $(WORK)/results
+ORFS = $(MAKE) --no-print-directory -C $(WORK) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT)/flow/$(BLOCK)/config.mk \
+	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) \
+	RESULTS_DIR=$(RESULTS) LOG_DIR=$(WORK)/logs REPORTS_DIR=$(WORK)/reports \
+	OBJECTS_DIR=$(WORK)/objects PROJECT=$(PROJECT) BUILD=$(BUILD) \
+	VERILOG_FILES="$(RTL_FILES)"
+OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
+PYTHON_EXE ?= python3
+PARTITION_VIEWS = $(BUILD)/ce_antenna/views
+MODES = func shift capture
+
+# slow-corner views for the checks on each placed level
+SLOW_LIBS_ce_antenna = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(BUILD)/ihp/sram/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+SLOW_LIBS_shuksan_ce = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(BUILD)/ihp/sram/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+	$(PARTITION_VIEWS)/ce_antenna_slow.lib
+
+.PHONY: setup synth floorplan place abstract floorplan-check early pictures clean-block ci
+
+setup: $(BUILD)/ihp/setup.mk
+
+$(BUILD)/ihp/setup.mk: $(PROJECT)/flow/ihp/setup.tcl
+	tclsh $< $(BUILD)/ihp
+
+synth: setup $(if $(filter shuksan_ce,$(BLOCK)),abstract)
+	mkdir -p $(WORK)
+	$(ORFS) synth
+
+floorplan: synth
+	$(ORFS) floorplan
+
+# through global and detailed placement, then the block's own checks
+place: floorplan
+	$(ORFS) place
+	for mode in $(MODES); do \
+		cd $(WORK) && BLOCK=$(BLOCK) MODE=$$mode PROJECT=$(PROJECT) RESULTS=$(RESULTS) \
+			REPORTS=$(WORK)/reports FLOW_HOME=$(FLOW_HOME) SLOW_LIBS="$(SLOW_LIBS_$(BLOCK))" \
+			$(OPENROAD) $(PROJECT)/flow/check_place.tcl > $(WORK)/logs/check_place.$$mode.log 2>&1; \
+		grep '^check_place:' $(WORK)/logs/check_place.$$mode.log; \
+		grep -q '^check_place: pass' $(WORK)/logs/check_place.$$mode.log || exit 1; \
+	done
+	ln -sf results/3_place.odb $(WORK)/placed.odb
+
+# partition views for the top: abstract LEF and one Liberty per corner,
+# each corner in a session of its own
+abstract: $(PARTITION_VIEWS)/ce_antenna.lef
+
+$(PARTITION_VIEWS)/ce_antenna.lef: $(BUILD)/ce_antenna/results/3_place.odb
+	mkdir -p $(PARTITION_VIEWS)
+	for corner in slow fast typ; do \
+		cd $(BUILD)/ce_antenna && CORNER=$$corner PROJECT=$(PROJECT) BUILD=$(BUILD) \
+			$(OPENROAD) $(PROJECT)/flow/ce_antenna/views.tcl || exit 1; \
+	done
+
+$(BUILD)/ce_antenna/results/3_place.odb:
+	$(MAKE) --no-print-directory -C $(PROJECT) place BLOCK=ce_antenna
+
+floorplan-check:
+	$(OPENROAD) $(PROJECT)/tests/floorplan/check.tcl
+
+# constraints and taps of the placed level, before routing
+early:
+	@test -f $(PROJECT)/signoff/$(BLOCK).toml || { echo "signoff/$(BLOCK).toml is missing"; exit 1; }
+	cd $(PROJECT) && signoff run signoff/$(BLOCK).toml -j $(NUM_CORES) \
+		--early $(WORK)/placed.odb --out $(BUILD)/signoff-early/$(BLOCK)
+
+# layout pictures under build/pictures
+pictures:
+	mkdir -p $(BUILD)/pictures
+	for block in ce_antenna shuksan_ce; do \
+		test -f $(BUILD)/$$block/results/3_place.odb || continue; \
+		cd $(BUILD)/$$block && $(OPENROAD) $(PROJECT)/flow/write_def.tcl || exit 1; \
+		BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) $(PROJECT)/flow/picture.py \
+			$(BUILD)/$$block/placed.def $(BUILD)/pictures/$$block.png || exit 1; \
+	done
+
+clean-block:
+	rm -rf $(WORK)
+
+# the checks that run on every landing
+ci:
+	python3 -m pytest -q -p no:cacheprovider model/tests
+	tests/xcheck/run.sh
+	signoff run signoff/ce_antenna.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD)/signoff-ci/ce_antenna
+	signoff run signoff/shuksan_ce.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD)/signoff-ci/shuksan_ce
+	$(MAKE) --no-print-directory place BLOCK=ce_antenna
+	$(MAKE) --no-print-directory early BLOCK=ce_antenna
+	$(MAKE) --no-print-directory place BLOCK=shuksan_ce
+	$(MAKE) --no-print-directory early BLOCK=shuksan_ce
+	$(MAKE) --no-print-directory floorplan-check

@@ -1,0 +1,52 @@
+export DESIGN_NAME = ce_antenna
+export PLATFORM = ihp-sg13g2
+include $(BUILD)/ihp/setup.mk
+FLOW = $(PROJECT)/flow
+
+# libraries: slow for mapping, slow and fast for repair, SRAM views in both
+export ADDITIONAL_LEFS = $(filter %2P_256x32_c2_bm_bist.lef,$(IHP_SRAM_LEFS))
+export ADDITIONAL_GDS = $(filter %2P_256x32_c2_bm_bist.gds,$(IHP_SRAM_GDS))
+export ADDITIONAL_SLOW_LIBS = $(filter %2P_256x32_c2_bm_bist_slow_1p08V_125C.lib,$(IHP_SRAM_SLOW_LIBS))
+export ADDITIONAL_FAST_LIBS = $(filter %2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib,$(IHP_SRAM_FAST_LIBS))
+export ADDITIONAL_TYP_LIBS = $(filter %2P_256x32_c2_bm_bist_typ_1p20V_25C.lib,$(IHP_SRAM_TYP_LIBS))
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+export LIB_FILES = $(SLOW_LIB_FILES)
+export CORNERS = slow fast
+
+# constraints: the functional mode, with the test pins left free
+export SDC_FILE = $(PROJECT)/constraints/ce_antenna.func.sdc
+export CE_FLOW_TEST_FREE = 1
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export OPENROAD_HIERARCHICAL = 0
+# ABC's area script gives faster logic on this kit than its speed script
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7142
+
+# floorplan: core from the synthesized area, macro column, pins, scan flops
+export PRE_FLOORPLAN_TCL = $(FLOW)/ce_antenna/size.tcl
+export CORE_MARGIN_UM = 10
+export CORE_UTILIZATION_TARGET = 0.53
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(FLOW)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW)/ce_antenna/floorplan.tcl
+export MACRO_I0 = *u_ram_i0*
+export MACRO_W = *u_ram_w*
+export MACRO_I1 = *u_ram_i1*
+export MACRO_KEEPOUT_UM = 10
+export MAKE_TRACKS = $(FLOW)/make_tracks.tcl
+export TAPCELL_TCL = $(FLOW)/cut_rows.tcl
+export PDN_TCL = $(FLOW)/ce_antenna/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW)/scan_stitch.tcl
+export SCAN_PLAN = core_clk {0 1 2 3}
+export SCAN_SYNC_PATTERN = *sync*
+export POST_DETAIL_PLACE_TCL = $(FLOW)/place_repair.tcl
+export HOLD_SLACK_MARGIN = 0.03

@@ -1,0 +1,55 @@
+export DESIGN_NAME = shuksan_ce
+export PLATFORM = ihp-sg13g2
+include $(BUILD)/ihp/setup.mk
+FLOW = $(PROJECT)/flow
+PARTITION = $(BUILD)/ce_antenna/views
+
+# libraries: both SRAMs, since the RTL names both, and the placed
+# partition's views
+export ADDITIONAL_LEFS = $(IHP_SRAM_LEFS) $(PARTITION)/ce_antenna.lef
+export ADDITIONAL_GDS = $(IHP_SRAM_GDS)
+export ADDITIONAL_SLOW_LIBS = $(IHP_SRAM_SLOW_LIBS) $(PARTITION)/ce_antenna_slow.lib
+export ADDITIONAL_FAST_LIBS = $(IHP_SRAM_FAST_LIBS) $(PARTITION)/ce_antenna_fast.lib
+export ADDITIONAL_TYP_LIBS = $(IHP_SRAM_TYP_LIBS) $(PARTITION)/ce_antenna_typ.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+export LIB_FILES = $(SLOW_LIB_FILES)
+export CORNERS = slow fast
+
+# constraints: the functional mode, with the test pins left free
+export SDC_FILE = $(PROJECT)/constraints/shuksan_ce.func.sdc
+export CE_FLOW_TEST_FREE = 1
+
+# synthesis, with the partition as a black box from its Liberty view
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export OPENROAD_HIERARCHICAL = 0
+# ABC's area script gives faster logic on this kit than its speed script
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7142
+
+# floorplan: die from the partitions, channels and the south strip
+export PRE_FLOORPLAN_TCL = $(FLOW)/shuksan_ce/size.tcl
+export CORE_MARGIN_UM = 10
+export CHANNEL_UM = 30
+export STRIP_UM = 330
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(FLOW)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW)/shuksan_ce/floorplan.tcl
+export MACRO_TABLE0 = *coef*0*u_macro
+export MACRO_TABLE1 = *coef*1*u_macro
+export MACRO_KEEPOUT_UM = 5
+export MAKE_TRACKS = $(FLOW)/make_tracks.tcl
+export TAPCELL_TCL = $(FLOW)/cut_rows.tcl
+export PDN_TCL = $(FLOW)/shuksan_ce/pdn.tcl
+export POST_PDN_TCL = $(FLOW)/shuksan_ce/pdn_done.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW)/scan_stitch.tcl
+export SCAN_PLAN = core_clk {16 17 18 19 20 21 22} ring_clk {23}
+export SCAN_SYNC_PATTERN = *sync*
+export POST_DETAIL_PLACE_TCL = $(FLOW)/place_repair.tcl
+export HOLD_SLACK_MARGIN = 0.03

@@ -1,0 +1,7 @@
+# obstructions that kept the grid's TopMetal1 straps off the partitions
+foreach obstruction [[ord::get_db_block] getObstructions] {
+  if {[[$obstruction getBBox] getTechLayer] ne "NULL"
+      && [[[$obstruction getBBox] getTechLayer] getName] eq "TopMetal1"} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}

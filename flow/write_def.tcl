@@ -1,0 +1,2 @@
+read_db results/3_place.odb
+write_def placed.def
