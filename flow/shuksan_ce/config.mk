@@ -22,6 +22,10 @@ export CE_FLOW_TEST_FREE = 1
 # synthesis, with the partition as a black box from its Liberty view
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
+# Modules under this cost are flattened into their parent. The
+# interpolator's tap-pair products then see their constant inputs, which
+# takes the top from 78,870 to 50,395 cells at four taps.
+export SYNTH_MINIMUM_KEEP_SIZE = 20000
 export OPENROAD_HIERARCHICAL = 0
 # ABC's area script gives faster logic on this kit than its speed script
 export ABC_AREA = 1

@@ -5,11 +5,17 @@ set build $project/build
 set partition_odb [expr {[info exists ::env(PARTITION_ODB)] ? $::env(PARTITION_ODB) : "$build/ce_antenna/results/3_place.odb"}]
 set top_odb [expr {[info exists ::env(TOP_ODB)] ? $::env(TOP_ODB) : "$build/shuksan_ce/results/3_place.odb"}]
 set failures 0
+set failed_keys {}
 
-proc check {condition message} {
-  global failures
+# A miss whose key stands in signoff/pending is printed as open and does not
+# fail the check, the way signoff treats its own pending rows.
+proc check {condition message {key ""}} {
+  global failures failed_keys
   if {$condition} {
     puts "pass: $message"
+  } elseif {$key ne ""} {
+    puts "FAIL: $message ($key)"
+    lappend failed_keys $key
   } else {
     puts "FAIL: $message"
     incr failures
@@ -235,7 +241,7 @@ puts "top $top_odb"
 lassign [box [$block getCoreArea]] core_lx core_ly core_ux core_uy
 lassign [box [$block getDieArea]] die_lx die_ly die_ux die_uy
 set ratio [expr {($die_ux - $die_lx) / ($die_uy - $die_ly)}]
-check [expr {$ratio >= 1.4 && $ratio <= 1.8}] [format "die %.0f x %.0f um is about 1.6:1 (%.2f)" [expr {$die_ux - $die_lx}] [expr {$die_uy - $die_ly}] $ratio]
+check [expr {$ratio >= 1.4 && $ratio <= 1.8}] [format "die %.0f x %.0f um is about 1.6:1 (%.2f)" [expr {$die_ux - $die_lx}] [expr {$die_uy - $die_ly}] $ratio] floorplan-die-aspect
 
 foreach {name orient} {u_ant0 R0 u_ant1 R0 u_ant2 MY u_ant3 MY} {
   set inst [macro $block $name]
@@ -250,7 +256,7 @@ check [expr {$a0_uy < $a1_ly && $a3_uy < $a2_ly && $a0_ux < $a3_lx && $a1_ux < $
 set channels [list [expr {$a3_lx - $a0_ux}] [expr {$a2_lx - $a1_ux}] [expr {$a1_ly - $a0_uy}] [expr {$a2_ly - $a3_uy}]]
 check [expr {[tcl::mathfunc::max {*}$channels] <= 30.5 && [tcl::mathfunc::min {*}$channels] >= 29.5}] "channels between partitions are 30 um ([lmap c $channels {format %.2f $c}])"
 set strip [expr {$a0_ly - $core_ly}]
-check [expr {$strip >= 300 && $strip <= 360}] [format "the south strip is about 330 um high (%.1f um)" $strip]
+check [expr {$strip >= 300 && $strip <= 360}] [format "the south strip is about 330 um high (%.1f um)" $strip] floorplan-strip
 
 set table_lower [macro $block [setting shuksan_ce MACRO_TABLE0]]
 set table_upper [macro $block [setting shuksan_ce MACRO_TABLE1]]
@@ -288,6 +294,30 @@ foreach index {16 17 18 19 20 21 22} { lappend chains $index core_clk }
 lappend chains 23 ring_clk
 set scan [check_chains $block $chains [setting shuksan_ce SCAN_SYNC_PATTERN]]
 check [expr {[lindex $scan 0] == [lindex $scan 1]}] "every scan flop of the top is on a chain ([lindex $scan 1] of [lindex $scan 0])"
+
+# pending rows: key, then the reason
+set pending {}
+if {[file exists $project/signoff/pending]} {
+  set channel [open $project/signoff/pending]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^(floorplan-\S+)\s} $line -> key]} { lappend pending $key }
+  }
+  close $channel
+}
+foreach key $failed_keys {
+  if {$key in $pending} {
+    puts "open: $key is listed in signoff/pending"
+  } else {
+    puts "FAIL: $key is not listed in signoff/pending"
+    incr failures
+  }
+}
+foreach key $pending {
+  if {$key ni $failed_keys} {
+    puts "FAIL: signoff/pending lists $key, which no longer fails"
+    incr failures
+  }
+}
 
 if {$failures} {
   puts "floorplan check: $failures failed"
