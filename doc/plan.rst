@@ -384,10 +384,10 @@ its ``cir_last`` tap disarms it, so taps that arrive at other times are
 ignored. When all four lanes are disarmed and their pipelines are empty, the
 three accumulators are normalized in place in 27 cycles, and the decision
 takes 10 cycles on one shared L of WIDTH 8, which forms all six products.
-``class_valid`` and ``class_index`` then come in the 46th cycle after the
+``class_valid`` and ``class_index`` then come in the 47th cycle after the
 cycle of the last ``cir_last``, within the limit of 64.
 
-A tap reaches the accumulators 9 cycles after it arrives, so a start must
+A tap reaches the accumulators 10 cycles after it arrives, and a start must
 come at least 9 cycles after the last counted tap. An earlier start may
 count that tap into the new symbol. A start during an estimate abandons it
 without ``class_valid``. Neither happens

@@ -29,17 +29,23 @@ module ce_dse_lane (
   logic [7:0]  delay;
   logic [14:0] magnitude_i;
   logic [14:0] magnitude_q;
+
+  logic        valid1;
+  logic [7:0]  delay1;
+  logic [14:0] magnitude_i1;
+  logic [14:0] magnitude_q1;
+
   logic [14:0] either;
   logic [3:0]  lead;
   logic [3:0]  shift;
   logic [14:0] shifted_i;
   logic [14:0] shifted_q;
 
-  logic        valid1;
-  logic [7:0]  delay1;
-  logic [3:0]  shift1;
-  logic [4:0]  component_i1;
-  logic [4:0]  component_q1;
+  logic        valid2;
+  logic [7:0]  delay2;
+  logic [3:0]  shift2;
+  logic [4:0]  component_i2;
+  logic [4:0]  component_q2;
 
   logic [6:0]  distance;
   logic [2:0]  distance_lead;
@@ -48,48 +54,48 @@ module ce_dse_lane (
   logic [9:0]  square_i;
   logic [9:0]  square_q;
 
-  logic       valid2;
-  logic [9:0] square_i2;
-  logic [9:0] square_q2;
-  logic [3:0] shift2;
-  logic       negative2;
-  logic       zero2;
-  logic [2:0] delay_lead2;
-  logic [5:0] delay_fraction2;
-
-  logic [10:0] power;
-
   logic       valid3;
-  logic [4:0] fraction0_3;
-  logic [4:0] exponent0_3;
+  logic [9:0] square_i3;
+  logic [9:0] square_q3;
+  logic [3:0] shift3;
   logic       negative3;
   logic       zero3;
   logic [2:0] delay_lead3;
   logic [5:0] delay_fraction3;
 
-  logic [13:0] product1;
+  logic [10:0] power;
 
   logic       valid4;
   logic [4:0] fraction0_4;
   logic [4:0] exponent0_4;
-  logic [4:0] fraction1_4;
-  logic [5:0] exponent1_4;
   logic       negative4;
   logic       zero4;
   logic [2:0] delay_lead4;
   logic [5:0] delay_fraction4;
 
-  logic [13:0] product2;
+  logic [13:0] product1;
 
   logic       valid5;
   logic [4:0] fraction0_5;
   logic [4:0] exponent0_5;
   logic [4:0] fraction1_5;
   logic [5:0] exponent1_5;
-  logic [4:0] fraction2_5;
-  logic [5:0] exponent2_5;
   logic       negative5;
   logic       zero5;
+  logic [2:0] delay_lead5;
+  logic [5:0] delay_fraction5;
+
+  logic [13:0] product2;
+
+  logic       valid6;
+  logic [4:0] fraction0_6;
+  logic [4:0] exponent0_6;
+  logic [4:0] fraction1_6;
+  logic [5:0] exponent1_6;
+  logic [4:0] fraction2_6;
+  logic [5:0] exponent2_6;
+  logic       negative6;
+  logic       zero6;
 
   logic       take1;
   logic       take2;
@@ -97,14 +103,14 @@ module ce_dse_lane (
   logic [8:0] early1;
   logic [8:0] early2;
 
-  logic       valid6;
-  logic [8:0] early0_6;
-  logic [2:0] late0_6;
-  logic [8:0] early1_6;
-  logic [2:0] late1_6;
-  logic [8:0] early2_6;
-  logic [2:0] late2_6;
-  logic       subtract6;
+  logic       valid7;
+  logic [8:0] early0_7;
+  logic [2:0] late0_7;
+  logic [8:0] early1_7;
+  logic [2:0] late1_7;
+  logic [8:0] early2_7;
+  logic [2:0] late2_7;
+  logic       subtract7;
 
   logic [27:0] shifted0;
   logic [56:0] shifted1;
@@ -119,10 +125,29 @@ module ce_dse_lane (
   // the even port takes a tap that both windows hold
   assign delay = {tap_index[7] ^ ~hit_even, tap_index[6:0]};
 
-  // ones' complement magnitudes and their common exponent
+  // ones' complement magnitudes
   assign magnitude_i = tap_data[30:16] ^ {15{tap_data[31]}};
   assign magnitude_q = tap_data[14:0] ^ {15{tap_data[15]}};
-  assign either = magnitude_i | magnitude_q;
+
+  // stage 1: taps outside the windows or below the floor leave here. The taps
+  // come from registers far across the top, so this stage holds only the window
+  // and floor tests.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid1 <= 1'b0;
+    end else begin
+      valid1 <= tap_valid & (hit_even | hit_odd) & |(magnitude_i[14:4] | magnitude_q[14:4]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    delay1 <= delay;
+    magnitude_i1 <= magnitude_i;
+    magnitude_q1 <= magnitude_q;
+  end
+
+  // common exponent of the magnitudes
+  assign either = magnitude_i1 | magnitude_q1;
 
   always_comb begin
     lead = 4'd0;
@@ -134,27 +159,27 @@ module ce_dse_lane (
   end
 
   assign shift = lead - 4'd4;
-  assign shifted_i = magnitude_i >> shift;
-  assign shifted_q = magnitude_q >> shift;
+  assign shifted_i = magnitude_i1 >> shift;
+  assign shifted_q = magnitude_q1 >> shift;
 
-  // stage 1: taps outside the windows or below the floor leave here
+  // stage 2: the magnitudes shifted down to 5 bits
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid1 <= 1'b0;
+      valid2 <= 1'b0;
     end else begin
-      valid1 <= tap_valid & (hit_even | hit_odd) & |either[14:4];
+      valid2 <= valid1;
     end
   end
 
   always_ff @(posedge clk) begin
-    delay1 <= delay;
-    shift1 <= shift;
-    component_i1 <= shifted_i[4:0];
-    component_q1 <= shifted_q[4:0];
+    delay2 <= delay1;
+    shift2 <= shift;
+    component_i2 <= shifted_i[4:0];
+    component_q2 <= shifted_q[4:0];
   end
 
   // delay magnitude with its leading one at bit 6
-  assign distance = delay1[7] ? 7'(-delay1) : delay1[6:0];
+  assign distance = delay2[7] ? 7'(-delay2) : delay2[6:0];
 
   always_comb begin
     distance_lead = 3'd0;
@@ -171,42 +196,20 @@ module ce_dse_lane (
   ce_logmul #(
     .WIDTH (5)
   ) u_square_i (
-    .a       (component_i1),
-    .b       (component_i1),
+    .a       (component_i2),
+    .b       (component_i2),
     .product (square_i)
   );
 
   ce_logmul #(
     .WIDTH (5)
   ) u_square_q (
-    .a       (component_q1),
-    .b       (component_q1),
+    .a       (component_q2),
+    .b       (component_q2),
     .product (square_q)
   );
 
-  // stage 2: the squares, and the delay magnitude with its leading one
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid2 <= 1'b0;
-    end else begin
-      valid2 <= valid1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    square_i2 <= square_i;
-    square_q2 <= square_q;
-    shift2 <= shift1;
-    negative2 <= delay1[7];
-    zero2 <= ~|delay1;
-    delay_lead2 <= distance_lead;
-    delay_fraction2 <= distance_normal[5:0];
-  end
-
-  assign power = square_i2 + square_q2;
-
-  // stage 3: power mantissa, leading one at bit 8, 9 or 10. Exponents are kept
-  // from the lowest grid position a mantissa can reach: X0 - 3, X1 - 9, X2 - 14.
+  // stage 3: the squares, and the delay magnitude with its leading one
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid3 <= 1'b0;
@@ -216,30 +219,19 @@ module ce_dse_lane (
   end
 
   always_ff @(posedge clk) begin
-    if (power[10]) begin
-      fraction0_3 <= power[9:5];
-    end else if (power[9]) begin
-      fraction0_3 <= power[8:4];
-    end else begin
-      fraction0_3 <= power[7:3];
-    end
-    exponent0_3 <= {shift2, 1'b0} + {3'd0, power[10], power[9] & ~power[10]};
-    negative3 <= negative2;
-    zero3 <= zero2;
-    delay_lead3 <= delay_lead2;
-    delay_fraction3 <= delay_fraction2;
+    square_i3 <= square_i;
+    square_q3 <= square_q;
+    shift3 <= shift2;
+    negative3 <= delay2[7];
+    zero3 <= ~|delay2;
+    delay_lead3 <= distance_lead;
+    delay_fraction3 <= distance_normal[5:0];
   end
 
-  // power times delay
-  ce_logmul #(
-    .WIDTH (7)
-  ) u_product1 (
-    .a       ({2'b01, fraction0_3}),
-    .b       ({1'b1, delay_fraction3}),
-    .product (product1)
-  );
+  assign power = square_i3 + square_q3;
 
-  // stage 4
+  // stage 4: power mantissa, leading one at bit 8, 9 or 10. Exponents are kept
+  // from the lowest grid position a mantissa can reach: X0 - 3, X1 - 9, X2 - 14.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid4 <= 1'b0;
@@ -249,23 +241,27 @@ module ce_dse_lane (
   end
 
   always_ff @(posedge clk) begin
-    fraction0_4 <= fraction0_3;
-    exponent0_4 <= exponent0_3;
-    fraction1_4 <= product1[12] ? product1[11:7] : product1[10:6];
-    exponent1_4 <= {1'b0, exponent0_3} + {3'd0, delay_lead3} + {5'd0, product1[12]} - 6'd6;
+    if (power[10]) begin
+      fraction0_4 <= power[9:5];
+    end else if (power[9]) begin
+      fraction0_4 <= power[8:4];
+    end else begin
+      fraction0_4 <= power[7:3];
+    end
+    exponent0_4 <= {shift3, 1'b0} + {3'd0, power[10], power[9] & ~power[10]};
     negative4 <= negative3;
     zero4 <= zero3;
     delay_lead4 <= delay_lead3;
     delay_fraction4 <= delay_fraction3;
   end
 
-  // power times the square of the delay
+  // power times delay
   ce_logmul #(
     .WIDTH (7)
-  ) u_product2 (
-    .a       ({2'b01, fraction1_4}),
+  ) u_product1 (
+    .a       ({2'b01, fraction0_4}),
     .b       ({1'b1, delay_fraction4}),
-    .product (product2)
+    .product (product1)
   );
 
   // stage 5
@@ -280,58 +276,87 @@ module ce_dse_lane (
   always_ff @(posedge clk) begin
     fraction0_5 <= fraction0_4;
     exponent0_5 <= exponent0_4;
-    fraction1_5 <= fraction1_4;
-    exponent1_5 <= exponent1_4;
-    fraction2_5 <= product2[12] ? product2[11:7] : product2[10:6];
-    exponent2_5 <= exponent1_4 + {3'd0, delay_lead4} + {5'd0, product2[12]} - 6'd5;
+    fraction1_5 <= product1[12] ? product1[11:7] : product1[10:6];
+    exponent1_5 <= {1'b0, exponent0_4} + {3'd0, delay_lead4} + {5'd0, product1[12]} - 6'd6;
     negative5 <= negative4;
     zero5 <= zero4;
+    delay_lead5 <= delay_lead4;
+    delay_fraction5 <= delay_fraction4;
   end
 
-  // a term is dropped below its grid, and P1 and P2 at delay zero
-  assign take1 = valid5 & ~zero5 & ~exponent1_5[5];
-  assign take2 = valid5 & ~zero5 & ~exponent2_5[5];
+  // power times the square of the delay
+  ce_logmul #(
+    .WIDTH (7)
+  ) u_product2 (
+    .a       ({2'b01, fraction1_5}),
+    .b       ({1'b1, delay_fraction5}),
+    .product (product2)
+  );
 
-  // first two shift steps here, to shorten the sum's path
-  assign early0 = 9'(valid5 ? {1'b1, fraction0_5} : 6'd0) << exponent0_5[1:0];
-  assign early1 = 9'(take1 ? {1'b1, fraction1_5} : 6'd0) << exponent1_5[1:0];
-  assign early2 = 9'(take2 ? {1'b1, fraction2_5} : 6'd0) << exponent2_5[1:0];
-
-  // stage 6: the mantissas feed the sums directly, so they are reset to keep power-up contents out
+  // stage 6
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid6 <= 1'b0;
-      early0_6 <= 9'd0;
-      early1_6 <= 9'd0;
-      early2_6 <= 9'd0;
-      subtract6 <= 1'b0;
     end else begin
       valid6 <= valid5;
-      early0_6 <= early0;
-      early1_6 <= early1 ^ {9{take1 & negative5}};
-      early2_6 <= early2;
-      subtract6 <= take1 & negative5;
     end
   end
 
   always_ff @(posedge clk) begin
-    late0_6 <= exponent0_5[4:2];
-    late1_6 <= exponent1_5[4:2];
-    late2_6 <= exponent2_5[4:2];
+    fraction0_6 <= fraction0_5;
+    exponent0_6 <= exponent0_5;
+    fraction1_6 <= fraction1_5;
+    exponent1_6 <= exponent1_5;
+    fraction2_6 <= product2[12] ? product2[11:7] : product2[10:6];
+    exponent2_6 <= exponent1_5 + {3'd0, delay_lead5} + {5'd0, product2[12]} - 6'd5;
+    negative6 <= negative5;
+    zero6 <= zero5;
+  end
+
+  // a term is dropped below its grid, and P1 and P2 at delay zero
+  assign take1 = valid6 & ~zero6 & ~exponent1_6[5];
+  assign take2 = valid6 & ~zero6 & ~exponent2_6[5];
+
+  // first two shift steps here, to shorten the sum's path
+  assign early0 = 9'(valid6 ? {1'b1, fraction0_6} : 6'd0) << exponent0_6[1:0];
+  assign early1 = 9'(take1 ? {1'b1, fraction1_6} : 6'd0) << exponent1_6[1:0];
+  assign early2 = 9'(take2 ? {1'b1, fraction2_6} : 6'd0) << exponent2_6[1:0];
+
+  // stage 7: the mantissas feed the sums directly, so they are reset to keep power-up contents out
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid7 <= 1'b0;
+      early0_7 <= 9'd0;
+      early1_7 <= 9'd0;
+      early2_7 <= 9'd0;
+      subtract7 <= 1'b0;
+    end else begin
+      valid7 <= valid6;
+      early0_7 <= early0;
+      early1_7 <= early1 ^ {9{take1 & negative6}};
+      early2_7 <= early2;
+      subtract7 <= take1 & negative6;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    late0_7 <= exponent0_6[4:2];
+    late1_7 <= exponent1_6[4:2];
+    late2_7 <= exponent2_6[4:2];
   end
 
   // terms on the accumulator grids
-  assign shifted0 = 28'(early0_6) << {late0_6, 2'b00};
-  assign shifted1 = {{20{subtract6}}, early1_6, {28{subtract6}}} >> (5'd28 - {late1_6, 2'b00});
-  assign shifted2 = 31'(early2_6) << {late2_6, 2'b00};
+  assign shifted0 = 28'(early0_7) << {late0_7, 2'b00};
+  assign shifted1 = {{20{subtract7}}, early1_7, {28{subtract7}}} >> (5'd28 - {late1_7, 2'b00});
+  assign shifted2 = 31'(early2_7) << {late2_7, 2'b00};
 
   // P1 terms of negative delays in ones' complement, filled with ones, the +1 added by the sum
   assign term0 = shifted0[27:5];
-  assign term1 = {subtract6, shifted1[28:5]};
-  assign term1_negative = subtract6;
+  assign term1 = {subtract7, shifted1[28:5]};
+  assign term1_negative = subtract7;
   assign term2 = shifted2[30:6];
 
-  assign busy = tap_valid | valid1 | valid2 | valid3 | valid4 | valid5 | valid6;
-  assign term_valid = valid6;
+  assign busy = tap_valid | valid1 | valid2 | valid3 | valid4 | valid5 | valid6 | valid7;
+  assign term_valid = valid7;
 
 endmodule

@@ -9,6 +9,10 @@ gds = "build/ce_antenna/results/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# the top's coefficient tables, which the partition's bench instantiates
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ce_antenna.func.sdc"]
