@@ -26,8 +26,9 @@ Findings on the plan
      - Despreading with one adder per component, I' = aI + bQ and Q' = aQ
        - bI, into 13 bits, with the sqrt(2) gain taken into the scaling and
        the model.
-     - Model test ``test_estimate_matches_channel`` against a floating-point
-       channel; every bench run compares each estimate with the model.
+     - Model tests ``test_estimates_match_channel`` and
+       ``test_rotated_reference_is_caught``; every bench run compares each
+       estimate with the model.
    * - D2
      - est_ready falls for one cycle mid-stream. The registered ready
        reaches a partition several cycles later, while more words are in
@@ -42,8 +43,8 @@ Findings on the plan
      - medium
      - All sets of the class are loaded into registers after the class
        decision, and the table is never read during a stream.
-     - Bench run ``workload`` (both edges of both combs); model test
-       ``test_band_edges`` at TAPS 4, 6 and 8.
+     - Bench run ``workload`` (both edges of both combs); model tests
+       ``test_interpolator_band_edges`` and ``test_taps`` at TAPS 4, 6 and 8.
    * - D4
      - With ports 2 and 3 unused their results hold I1 and W for ever, and
        with port 0 disabled S5 never starts.
@@ -65,7 +66,7 @@ Findings on the plan
      - No clock groups. Every crossing and raw reset has
        ``set_max_delay -ignore_clock_latency 7.0`` with
        ``set_false_path -hold``.
-     - ``signoff run --early`` at both levels in CI.
+     - ``signoff run --early`` at both levels in CI (``make ci``).
    * - D7
      - A reset of one clock domain alone breaks the register handshake in
        four ways (stale read data, a spurious write, an access waiting for
@@ -90,8 +91,8 @@ Findings on the plan
      - medium
      - The header leads each antenna's first tone by at least 16 cycles,
        and the jump takes the ``CRB_OFFSET`` register.
-     - Bench run ``broken`` (leads of 15 and 16); model test
-       ``test_gold_offset``.
+     - Bench run ``broken`` (leads of 15 and 16); model tests
+       ``test_gold_matches_lfsr`` and ``test_wrong_carrier_offset_is_caught``.
    * - D10
      - The coefficient macros cannot turn sideways in a 330 um strip, and
        the stated die height leaves no room for the partitions' margins.
@@ -128,8 +129,8 @@ Findings from the second review
      - high
      - A symbol's coefficients are loaded only after the interpolator has
        finished the previous symbol's last estimate.
-     - Bench run ``stalls`` (long stall at the end of a symbol with the
-       next symbol arriving).
+     - Bench run ``coefficients``, which holds each symbol's last stream
+       until the next symbol's class is decided.
    * - R3
      - A register response has no safe place on a ring that has no ready,
        if the master sends more packets while a request is outstanding.

@@ -37,7 +37,24 @@ cell area from 877,242 to 625,774 um2, so the die fell from 2,101.68 to
 
 The stage holds about 5 ns of logic (magnitudes, the tap floor and the shared
 shift) after a register far away, and a weak gate drives 0.14 pF at its end.
-The next change registers the magnitudes before the shift.
+The magnitudes were then registered ahead of the shift, which left 1.5 ns of
+logic behind the far register and 3.4 ns in the shift stage before
+placement. R03d placed worse:
+
+.. code-block:: text
+
+   u_dse/g_lane[2].u_lane.magnitude_i1[2]$_DFF_P_/Q (sg13g2_sdfrbpq_2)             0.415
+   u_dse/_13816_/Y (sg13g2_o21ai_1)                 0.126    1.889    1.447    6.351
+   u_dse/_13837_/Y (sg13g2_nand2b_1)                0.130    1.215    1.000    9.018
+   u_dse/g_lane[2].u_lane.component_i2[2]$_DFF_P_/D (sg13g2_sdfrbpq_1)    6.55    9.62   -3.06 (VIOLATED)
+
+The leading-one search is a chain of about 15 gates, and two minimum-size
+gates drive 0.13 pF each, 2.4 ns between them. The lane's cells are spread
+over a strip that is 90% full, and the repair after placement does not
+rebuffer. The lane of the north-east partition is the only failing logic at
+the top. Its fix is open: a leading-one search as a tree, a fence that keeps
+each lane together, and a strip with room, which needs a smaller
+interpolator.
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +79,12 @@ The next change registers the magnitudes before the shift.
      - -3.37
      - 50,395
      - 1,924.02
+   * - R03d
+     - -3.06
+     - -21.53
+     - 50,664
+     - 1,927.80
 
-The south strip is 510 um high against about 330 um in the plan, and the die
+The south strip is 514 um high against about 330 um in the plan, and the die
 is 1.41:1, because the top's own logic is larger than planned. Hold, the
 clock tree and routing were not run.

@@ -58,3 +58,11 @@ routing, which has not been run.
      - not judged
      - not run
      - 2,711.52 x 1,924.02 um
+   * - R03d
+     - ``shuksan_ce``
+     - detailed placement, lane magnitudes registered
+     - -3.06
+     - -21.53
+     - not judged
+     - not run
+     - 2,711.52 x 1,927.80 um
