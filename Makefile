@@ -31,7 +31,7 @@ SLOW_LIBS_shuksan_ce = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow
 	$(BUILD)/ihp/sram/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
 	$(PARTITION_VIEWS)/ce_antenna_slow.lib
 
-.PHONY: setup synth floorplan place abstract floorplan-check early pictures clean-block ci
+.PHONY: setup synth floorplan place cts route final abstract floorplan-check early pictures power-sources signoff own-checks handoff clean-block ci
 
 setup: $(BUILD)/ihp/setup.mk
 
@@ -57,19 +57,36 @@ place: floorplan
 	done
 	ln -sf results/3_place.odb $(WORK)/placed.odb
 
+# clock tree, routing and the GDS
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+	ln -sf results/6_final.odb $(WORK)/final.odb
+
 # partition views for the top: abstract LEF and one Liberty per corner,
 # each corner in a session of its own
 abstract: $(PARTITION_VIEWS)/ce_antenna.lef
 
-$(PARTITION_VIEWS)/ce_antenna.lef: $(BUILD)/ce_antenna/results/3_place.odb
+VIEW_SOURCE ?= final
+VIEW_STAGE = $(if $(filter place,$(VIEW_SOURCE)),3_place,6_final)
+
+$(PARTITION_VIEWS)/ce_antenna.lef: $(BUILD)/ce_antenna/results/$(VIEW_STAGE).odb
 	mkdir -p $(PARTITION_VIEWS)
 	for corner in slow fast typ; do \
-		cd $(BUILD)/ce_antenna && CORNER=$$corner PROJECT=$(PROJECT) BUILD=$(BUILD) \
+		cd $(BUILD)/ce_antenna && CORNER=$$corner VIEW_SOURCE=$(VIEW_SOURCE) PROJECT=$(PROJECT) BUILD=$(BUILD) \
 			$(OPENROAD) $(PROJECT)/flow/ce_antenna/views.tcl || exit 1; \
 	done
 
 $(BUILD)/ce_antenna/results/3_place.odb:
 	$(MAKE) --no-print-directory -C $(PROJECT) place BLOCK=ce_antenna
+
+$(BUILD)/ce_antenna/results/6_final.odb:
+	$(MAKE) --no-print-directory -C $(PROJECT) final BLOCK=ce_antenna
 
 floorplan-check:
 	$(OPENROAD) $(PROJECT)/tests/floorplan/check.tcl
@@ -80,14 +97,65 @@ early:
 	cd $(PROJECT) && signoff run signoff/$(BLOCK).toml -j $(NUM_CORES) \
 		--early $(WORK)/placed.odb --out $(BUILD)/signoff-early/$(BLOCK)
 
-# layout pictures under build/pictures
+# layout pictures under build/pictures, of the routed level where it exists
 pictures:
 	mkdir -p $(BUILD)/pictures
 	for block in ce_antenna shuksan_ce; do \
-		test -f $(BUILD)/$$block/results/3_place.odb || continue; \
-		cd $(BUILD)/$$block && $(OPENROAD) $(PROJECT)/flow/write_def.tcl || exit 1; \
+		if test -f $(BUILD)/$$block/results/6_final.def; then \
+			definition=$(BUILD)/$$block/results/6_final.def; \
+		elif test -f $(BUILD)/$$block/results/3_place.odb; then \
+			(cd $(BUILD)/$$block && $(OPENROAD) $(PROJECT)/flow/write_def.tcl) || exit 1; \
+			definition=$(BUILD)/$$block/placed.def; \
+		else \
+			continue; \
+		fi; \
 		BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) $(PROJECT)/flow/picture.py \
-			$(BUILD)/$$block/placed.def $(BUILD)/pictures/$$block.png || exit 1; \
+			$$definition $(BUILD)/pictures/$$block.png || exit 1; \
+	done
+
+# feed points of the top's grid for signoff's IR-drop check, written from
+# the routed top into the committed signoff/shuksan_ce.power.toml
+power-sources: $(BUILD)/shuksan_ce/results/6_final.odb
+	ODB=$< OUT=$(PROJECT)/signoff/shuksan_ce.power.toml $(OPENROAD) $(PROJECT)/flow/shuksan_ce/power_sources.tcl
+
+$(BUILD)/shuksan_ce/results/6_final.odb:
+	$(MAKE) --no-print-directory -C $(PROJECT) final BLOCK=shuksan_ce
+
+# every level from the RTL to GDS, then sign-off and the project's own
+# scripts. The sign-off verdicts are read from their reports, since an open
+# run exits 0.
+signoff:
+	$(MAKE) --no-print-directory final BLOCK=ce_antenna
+	$(MAKE) --no-print-directory abstract
+	$(MAKE) --no-print-directory final BLOCK=shuksan_ce
+	signoff run signoff/ce_antenna.toml -j $(NUM_CORES)
+	signoff run signoff/shuksan_ce.toml -j $(NUM_CORES)
+	$(MAKE) --no-print-directory own-checks
+
+own-checks:
+	tests/xcheck/run.sh
+	$(OPENROAD) $(PROJECT)/tests/floorplan/check.tcl
+	tests/scan/run.sh
+	tests/traces/run.sh
+	tests/flat_timing/run.sh
+	tests/clocks/run.sh
+	tests/utilization/run.sh
+
+# hand-off views of both levels under build/handoff
+HANDOFF = $(BUILD)/handoff
+handoff:
+	for block in ce_antenna shuksan_ce; do \
+		test -f $(BUILD)/$$block/results/6_final.gds || { echo "$$block is not routed"; exit 1; }; \
+		mkdir -p $(HANDOFF)/$$block; \
+		cp $(BUILD)/$$block/results/6_final.gds $(HANDOFF)/$$block/$$block.gds; \
+		cp $(BUILD)/$$block/results/6_final.v $(HANDOFF)/$$block/$$block.v; \
+		cp $(BUILD)/$$block/results/6_final.spef $(HANDOFF)/$$block/$$block.spef; \
+		for mode in $(MODES); do cp $(PROJECT)/constraints/$$block.$$mode.sdc $(HANDOFF)/$$block/; done; \
+	done
+	cp $(PARTITION_VIEWS)/ce_antenna.lef $(PARTITION_VIEWS)/ce_antenna_*.lib $(HANDOFF)/ce_antenna/
+	for corner in slow fast typ; do \
+		cd $(BUILD)/shuksan_ce && CORNER=$$corner OUT=$(HANDOFF)/shuksan_ce PROJECT=$(PROJECT) BUILD=$(BUILD) \
+			$(OPENROAD) $(PROJECT)/flow/shuksan_ce/views.tcl || exit 1; \
 	done
 
 clean-block:
@@ -101,6 +169,6 @@ ci:
 	signoff run signoff/shuksan_ce.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD)/signoff-ci/shuksan_ce
 	$(MAKE) --no-print-directory place BLOCK=ce_antenna
 	$(MAKE) --no-print-directory early BLOCK=ce_antenna
-	$(MAKE) --no-print-directory place BLOCK=shuksan_ce
+	$(MAKE) --no-print-directory place BLOCK=shuksan_ce VIEW_SOURCE=place
 	$(MAKE) --no-print-directory early BLOCK=shuksan_ce
 	$(MAKE) --no-print-directory floorplan-check

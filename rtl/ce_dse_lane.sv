@@ -36,14 +36,18 @@ module ce_dse_lane (
   logic [14:0] magnitude_q1;
 
   logic [14:0] either;
+  logic [15:0] padded;
+  logic [3:0]  nibble_any;
+  logic [3:0]  nibble_lead;
+  logic [15:0] nibble_bit_lead;
+  logic [14:0] leading;
   logic [3:0]  lead;
-  logic [3:0]  shift;
-  logic [14:0] shifted_i;
-  logic [14:0] shifted_q;
+  logic [4:0]  shifted_i;
+  logic [4:0]  shifted_q;
 
   logic        valid2;
   logic [7:0]  delay2;
-  logic [3:0]  shift2;
+  logic [3:0]  lead2;
   logic [4:0]  component_i2;
   logic [4:0]  component_q2;
 
@@ -149,18 +153,54 @@ module ce_dse_lane (
   // common exponent of the magnitudes
   assign either = magnitude_i1 | magnitude_q1;
 
+  // The leading one is found as a one-hot word in two levels, the highest
+  // non-empty nibble and the highest bit inside each nibble, and it selects
+  // the five bits below it directly. A priority chain into a shifter was
+  // mapped as 15 gates in series.
+  assign padded = {1'b0, either};
+
   always_comb begin
-    lead = 4'd0;
-    for (int i = 0; i < 15; i++) begin
-      if (either[i]) begin
-        lead = 4'(i);
+    for (int g = 0; g < 4; g++) begin
+      nibble_any[g] = |padded[4 * g +: 4];
+    end
+  end
+
+  assign nibble_lead[3] = nibble_any[3];
+  assign nibble_lead[2] = nibble_any[2] & ~nibble_any[3];
+  assign nibble_lead[1] = nibble_any[1] & ~(nibble_any[3] | nibble_any[2]);
+  assign nibble_lead[0] = nibble_any[0] & ~(nibble_any[3] | nibble_any[2] | nibble_any[1]);
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      nibble_bit_lead[i] = padded[i];
+      for (int j = i + 1; j < 4 * (i / 4) + 4; j++) begin
+        nibble_bit_lead[i] = nibble_bit_lead[i] & ~padded[j];
       end
     end
   end
 
-  assign shift = lead - 4'd4;
-  assign shifted_i = magnitude_i1 >> shift;
-  assign shifted_q = magnitude_q1 >> shift;
+  always_comb begin
+    for (int i = 0; i < 15; i++) begin
+      leading[i] = nibble_lead[i / 4] & nibble_bit_lead[i];
+    end
+  end
+
+  always_comb begin
+    lead = 4'd0;
+    for (int i = 0; i < 15; i++) begin
+      lead = lead | ({4{leading[i]}} & 4'(i));
+    end
+  end
+
+  // magnitudes shifted down to 5 bits, zero below the tap floor
+  always_comb begin
+    shifted_i = 5'd0;
+    shifted_q = 5'd0;
+    for (int i = 4; i < 15; i++) begin
+      shifted_i = shifted_i | ({5{leading[i]}} & magnitude_i1[i - 4 +: 5]);
+      shifted_q = shifted_q | ({5{leading[i]}} & magnitude_q1[i - 4 +: 5]);
+    end
+  end
 
   // stage 2: the magnitudes shifted down to 5 bits
   always_ff @(posedge clk or negedge rst_n) begin
@@ -173,9 +213,9 @@ module ce_dse_lane (
 
   always_ff @(posedge clk) begin
     delay2 <= delay1;
-    shift2 <= shift;
-    component_i2 <= shifted_i[4:0];
-    component_q2 <= shifted_q[4:0];
+    lead2 <= lead;
+    component_i2 <= shifted_i;
+    component_q2 <= shifted_q;
   end
 
   // delay magnitude with its leading one at bit 6
@@ -221,7 +261,7 @@ module ce_dse_lane (
   always_ff @(posedge clk) begin
     square_i3 <= square_i;
     square_q3 <= square_q;
-    shift3 <= shift2;
+    shift3 <= lead2 - 4'd4;
     negative3 <= delay2[7];
     zero3 <= ~|delay2;
     delay_lead3 <= distance_lead;

@@ -15,6 +15,7 @@ export CORNERS = slow fast
 
 # constraints: the functional mode, with the test pins left free
 export SDC_FILE = $(PROJECT)/constraints/ce_antenna.func.sdc
+export CE_SDC = $(SDC_FILE)
 export CE_FLOW_TEST_FREE = 1
 
 # synthesis
@@ -49,4 +50,29 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW)/scan_stitch.tcl
 export SCAN_PLAN = core_clk {0 1 2 3}
 export SCAN_SYNC_PATTERN = *sync*
 export POST_DETAIL_PLACE_TCL = $(FLOW)/place_repair.tcl
-export HOLD_SLACK_MARGIN = 0.03
+export HOLD_SLACK_MARGIN = 0.08
+# Repair before routing leaves room for the extracted parasitics.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
+
+# clock tree: the kit's fanout limit of 8 binds the leaves too. Timing
+# repair waits for the constraints to be read again on the built tree.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 30
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW)/post_cts.tcl
+
+# routing. The macro column leaves a 10 um lane on the west edge and a
+# 100 um channel between I1 and W, where Metal2 and Metal3 are the only
+# free layers, so less of them is held back than at the top.
+# The flow reads these at the floorplan and keeps them in the database, so
+# global routing reads them again.
+export FASTROUTE_TCL = $(FLOW)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW)/pre_global_route.tcl
+export ROUTING_ADJUSTMENTS = Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15
+export SKIP_REPORT_METRICS = 1
+export POST_DETAIL_ROUTE_TCL = $(FLOW)/eco.tcl
+
+# finishing
+export USE_FILL = 1

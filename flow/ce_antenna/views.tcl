@@ -1,7 +1,9 @@
-# Partition views for the top, from the placed partition: one Liberty per
-# corner, each written in a session of its own so that no corner borrows
-# another's clock-to-output, and an abstract LEF.
+# Partition views for the top: one Liberty per corner, each written in a
+# session of its own so that no corner borrows another's clock-to-output,
+# and an abstract LEF. They come from the routed partition, or from the
+# placed one (VIEW_SOURCE=place) where the top is placed ahead of it.
 set corner $::env(CORNER)
+set source $::env(VIEW_SOURCE)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set views $::env(BUILD)/ce_antenna/views
 set suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C} $corner]
@@ -9,31 +11,40 @@ set sram_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p2
 
 read_liberty $platform/lib/sg13g2_stdcell_$suffix.lib
 read_liberty $::env(BUILD)/ihp/sram/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram_suffix.lib
-read_db results/3_place.odb
+read_db results/[dict get {place 3_place final 6_final} $source].odb
 read_sdc $::env(PROJECT)/constraints/ce_antenna.func.sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$source eq "final"} {
+  read_spef results/6_final.spef
+  set_propagated_clock [all_clocks]
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+  set_clock_latency -source 0 [all_clocks]
+}
 
 # The model would count the SDC's port driver and load into every arc, and
-# the top adds its own, so both are taken out here.
+# the top adds its own, so both are taken out here. A routed partition's
+# clock tree stays in the model as its insertion delay, which the top's
+# tree allows for.
 set_drive 0 [all_inputs]
 set_load 0 [all_outputs]
-set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ce_antenna_$corner $views/ce_antenna_$corner.lib
 
 # The placed partition has no clock tree yet, so the model would give its
 # bare clock net as the tree (3 to 12 ns). The arcs are dropped, and the top
-# sees the partition's clock as ideal until the partition's tree exists.
-set channel [open $views/ce_antenna_$corner.lib]
-set text [read $channel]
-close $channel
-set tree {\n      timing\(\) \{\n        timing_sense : positive_unate;\n        timing_type : (?:min|max)_clock_tree_path;(?:[^{}]|\{[^{}]*\})*\}}
-if {[regsub -all $tree $text "" text] != 2} {
-  error "expected one minimum and one maximum clock tree arc in the $corner model"
+# sees the partition's clock as ideal.
+if {$source eq "place"} {
+  set channel [open $views/ce_antenna_$corner.lib]
+  set text [read $channel]
+  close $channel
+  set tree {\n      timing\(\) \{\n        timing_sense : positive_unate;\n        timing_type : (?:min|max)_clock_tree_path;(?:[^{}]|\{[^{}]*\})*\}}
+  if {[regsub -all $tree $text "" text] != 2} {
+    error "expected one minimum and one maximum clock tree arc in the $corner model"
+  }
+  set channel [open $views/ce_antenna_$corner.lib w]
+  puts -nonewline $channel $text
+  close $channel
 }
-set channel [open $views/ce_antenna_$corner.lib w]
-puts -nonewline $channel $text
-close $channel
 
 if {$corner ne "slow"} {
   exit

@@ -103,6 +103,15 @@ puts $mk "export DONT_USE_CELLS += [dict keys $dont_use]"
 puts $mk ""
 puts $mk "export CTS_BUF_LIST = $clock_buffers"
 puts $mk ""
+
+# Fill without the platform's decap cells, which break rule M1.b beside
+# some cells when placed after routing.
+if {![regexp {export FILL_CELLS \??= ([^\n]*)} [read_file $platform/config.mk] -> fill_cells]} {
+  error "the platform names no fill cells"
+}
+set fill_cells [lsearch -all -inline -not $fill_cells *decap*]
+puts $mk "export FILL_CELLS = $fill_cells"
+puts $mk ""
 puts $mk "export IHP_SRAM_LEFS = [dict get $views lef]"
 puts $mk "export IHP_SRAM_GDS = [dict get $views gds]"
 puts $mk "export IHP_SRAM_SLOW_LIBS = [dict get $views slow]"

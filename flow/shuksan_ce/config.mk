@@ -17,6 +17,7 @@ export CORNERS = slow fast
 
 # constraints: the functional mode, with the test pins left free
 export SDC_FILE = $(PROJECT)/constraints/shuksan_ce.func.sdc
+export CE_SDC = $(SDC_FILE)
 export CE_FLOW_TEST_FREE = 1
 
 # synthesis, with the partition as a black box from its Liberty view
@@ -42,6 +43,8 @@ export MACRO_PLACEMENT_TCL = $(FLOW)/shuksan_ce/floorplan.tcl
 export MACRO_TABLE0 = *coef*0*u_macro
 export MACRO_TABLE1 = *coef*1*u_macro
 export MACRO_KEEPOUT_UM = 5
+export ESTIMATOR_PATTERN = u_dse/*
+export ESTIMATOR_REGION_UM = 800
 export MAKE_TRACKS = $(FLOW)/make_tracks.tcl
 export TAPCELL_TCL = $(FLOW)/cut_rows.tcl
 export PDN_TCL = $(FLOW)/shuksan_ce/pdn.tcl
@@ -53,7 +56,31 @@ export MAX_ROUTING_LAYER = TopMetal1
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW)/shuksan_ce/release_region.tcl
 export SCAN_PLAN = core_clk {16 17 18 19 20 21 22} ring_clk {23}
 export SCAN_SYNC_PATTERN = *sync*
 export POST_DETAIL_PLACE_TCL = $(FLOW)/place_repair.tcl
-export HOLD_SLACK_MARGIN = 0.03
+export HOLD_SLACK_MARGIN = 0.08
+# Repair before routing leaves room for the extracted parasitics.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
+
+# clock tree: the kit's fanout limit of 8 binds the leaves too. Timing
+# repair waits for the constraints to be read again on the built tree.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 30
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW)/post_cts.tcl
+
+# routing
+# The flow reads these at the floorplan and keeps them in the database, so
+# global routing reads them again.
+export FASTROUTE_TCL = $(FLOW)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW)/pre_global_route.tcl
+export ROUTING_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
+export SKIP_REPORT_METRICS = 1
+export POST_DETAIL_ROUTE_TCL = $(FLOW)/eco.tcl
+
+# finishing
+export USE_FILL = 1

@@ -57,6 +57,26 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The delay-spread estimator takes the four partitions' taps, which all
+# arrive at the central channel's mouth. Its cells are held to a region of
+# the strip below that channel, which other cells may share, because left
+# free its lanes spread over 700 um of the strip and into the channels.
+set estimator_width $::env(ESTIMATOR_REGION_UM)
+set estimator_lx [expr {$site * round(($east_x - $channel_x / 2 - $estimator_width / 2) / $site)}]
+set region [odb::dbRegion_create $block estimator]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [ord::microns_to_dbu $estimator_lx] [ord::microns_to_dbu $core_ly] \
+  [ord::microns_to_dbu [expr {$estimator_lx + $estimator_width}]] [ord::microns_to_dbu [expr {$core_ly + $strip}]]
+set group [odb::dbGroup_create $region estimator]
+foreach inst [$block getInsts] {
+  if {[string match $::env(ESTIMATOR_PATTERN) [$inst getName]]} {
+    $group addInst $inst
+  }
+}
+if {[llength [$group getInsts]] == 0} {
+  utl::error FLW 808 "no instance matches $::env(ESTIMATOR_PATTERN)"
+}
+
 # Pin rows. Each group of names is spread evenly over its span, in order,
 # on a whole number of tracks.
 proc ordered_ports {patterns} {

@@ -1,0 +1,17 @@
+# The port budgets count from the registers' mean clock arrival, which
+# exists only once the tree is built, so the constraints are read again
+# before timing repair. The flow drops SDC_FILE by this stage, hence
+# CE_SDC.
+set ::clock_tree_built 1
+read_sdc $::env(CE_SDC)
+estimate_parasitics -placement
+
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
+repair_timing_helper -setup
+remove_rebuffer_chains
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+
+# buffers from repair join the grid's nets
+global_connect
