@@ -171,6 +171,12 @@ module shuksan_ce_tb;
     int race;
     bit hold;
     longint release_at;
+    int stall_port;
+    int stall_antenna;
+    int stall_index;
+    int stall_event;
+    int stall_offset;
+    bit no_ports;
   } event_t;
 
   typedef struct {
@@ -231,6 +237,11 @@ module shuksan_ce_tb;
 
   function automatic logic [3:0] enables(int s);
     return param(s, 5)[3:0];
+  endfunction
+
+  // ports of an event, which may switch off every port of its symbol
+  function automatic logic [3:0] event_enables(int e);
+    return events[e].no_ports ? 4'b0 : enables(events[e].sym);
   endfunction
 
   function automatic int table_of(int s);
@@ -379,6 +390,18 @@ module shuksan_ce_tb;
     return events[e].release_at == 0 || cycle < events[e].release_at;
   endfunction
 
+  // est_ready stays low at one stream position until a set time after another event's header
+  function automatic bit planned_stall();
+    int e;
+    if (expected.size() == 0)
+      return 0;
+    e = expected[0];
+    if (events[e].stall_port < 0 || stream_port != events[e].stall_port
+        || stream_antenna != events[e].stall_antenna || stream_index != events[e].stall_index)
+      return 0;
+    return cycle < events[events[e].stall_event].header + events[e].stall_offset;
+  endfunction
+
   // over twelve streams of an antenna every position gets a one-cycle and a long stall
   function automatic logic stall_ready();
     int n;
@@ -439,17 +462,31 @@ module shuksan_ce_tb;
           position_fresh = 1;
         end
       end
-      case (ready_mode)
-        READY_HIGH: est_ready <= !hold_offer();
-        READY_RANDOM: est_ready <= ($urandom % 16) != 0;
-        default: est_ready <= stall_ready();
-      endcase
+      if (planned_stall())
+        est_ready <= 1'b0;
+      else
+        case (ready_mode)
+          READY_HIGH: est_ready <= !hold_offer();
+          READY_RANDOM: est_ready <= ($urandom % 16) != 0;
+          default: est_ready <= stall_ready();
+        endcase
       if (errors + ring.errors > 300) begin
         $display("BENCH FAIL %0d errors, %0d ring errors, stopped", errors, ring.errors);
         $finish;
       end
     end
   end
+
+  // output trace
+  // The sign-off forbids the bench to write files, so +trace prints one line
+  // per transfer to the log, with no time in it, for a comparison of the RTL
+  // and a netlist by grep and cmp.
+  bit trace;
+  string trace_target;
+
+  always @(posedge core_clk)
+    if (trace && est_valid === 1'b1 && est_ready === 1'b1)
+      $display("TRACE %h %h %h %h %h", est_antenna, est_port, est_index, est_last, est_data);
 
   // case files
   function automatic bit file_exists(string path);
@@ -589,8 +626,13 @@ module shuksan_ce_tb;
     foreach (events[i]) begin
       if (!events[i].accept || table_of(events[i].sym) != t || events[i].header > cycle + 1500)
         continue;
+      // The block holds the table of a symbol with every port off until its
+      // class decision, although no estimate of it is owed, so the bit is
+      // not judged then.
       if (events[i].header > cycle - 100)
         unknown = 1;
+      else if (events[i].no_ports)
+        unknown |= events[i].header + SPACING > cycle;
       else if (events[i].last_estimate != 0)
         unknown |= events[i].last_estimate + 100 > cycle;
       else if (events[i].released)
@@ -739,6 +781,12 @@ module shuksan_ce_tb;
     ev.race = 0;
     ev.hold = 0;
     ev.release_at = 0;
+    ev.stall_port = -1;
+    ev.stall_antenna = 0;
+    ev.stall_index = 0;
+    ev.stall_event = 0;
+    ev.stall_offset = 0;
+    ev.no_ports = 0;
     plan_tones(ev, SPAN - 10 - $urandom % 1500, LEAD + 4, 200);
     return ev;
   endfunction
@@ -766,7 +814,7 @@ module shuksan_ce_tb;
     if (events[e].accept) begin
       accepted_count++;
       select_latched = select_next;
-      if (events[e].estimated && enables(s) != 4'b0) begin
+      if (events[e].estimated && event_enables(e) != 4'b0) begin
         expected.push_back(e);
         if (expected.size() == 1)
           head_start();
@@ -833,8 +881,8 @@ module shuksan_ce_tb;
           error($sformatf("bench sent %0d tones on antenna %0d of event %0d", sent[a], a, e));
   endtask
 
-  task automatic run_tones();
-    for (int i = 0; i < events.size(); i++) begin
+  task automatic run_tones(int first = 0);
+    for (int i = first; i < events.size(); i++) begin
       wait_edge(events[i].header - 1);
       if (!events[i].programmed)
         error($sformatf("registers of event %0d were not written before its header", i));
@@ -951,6 +999,8 @@ module shuksan_ce_tb;
       case (act.kind)
         ACT_PROGRAM: begin
           program_symbol(events[act.ev].sym);
+          if (events[act.ev].no_ports)
+            update_register(REG_PORT_ENABLE, 32'h0);
           check_table_control();
           events[act.ev].programmed = 1;
         end
@@ -1005,6 +1055,50 @@ module shuksan_ce_tb;
     for (int i = 0; i < count; i++)
       events.push_back(new_event((first_symbol + i) % symbols, longint'(i) * spacing));
   endfunction
+
+  // bank holds
+
+  // A symbol after the events already run, its header at the given cycle.
+  // A dropped symbol's tones are sent and must be ignored.
+  function automatic int add_later_event(int s, longint header, bit accept);
+    event_t ev;
+    ev = new_event(s, header);
+    ev.accept = accept;
+    ev.estimated = accept;
+    events.push_back(ev);
+    return events.size() - 1;
+  endfunction
+
+  // est_ready low at one position of antenna a's stream of port p, until
+  // the given number of cycles after the header of the next event
+  function automatic void stall_until_next(int e, int p, int a, int index, int offset);
+    events[e].stall_port = p;
+    events[e].stall_antenna = a;
+    events[e].stall_index = index;
+    events[e].stall_event = e + 1;
+    events[e].stall_offset = offset;
+  endfunction
+
+  // the later events with their register writes, class reads and overrun flags
+  task automatic run_later(int first);
+    actions.delete();
+    for (int i = first; i < events.size(); i++) begin
+      load_class(table_of(events[i].sym), class_of(events[i].sym));
+      if (i > first)
+        add_action(events[i-1].header + 3000, ACT_PROGRAM, i, 0);
+      if (events[i].accept && event_enables(i) != 4'b0)
+        add_action(events[i].header + 7000, ACT_CLASS, i, 0);
+      if (!events[i].accept)
+        add_action(events[i].header + 5600, ACT_STATUS, i, STATUS_OVERRUN);
+    end
+    program_symbol(events[first].sym);
+    events[first].programmed = 1;
+    fork
+      run_tones(first);
+      run_actions();
+    join
+    wait (expected.size() == 0);
+  endtask
 
   task automatic finish_run();
     wait_cycles(3000);
@@ -1134,6 +1228,48 @@ module shuksan_ce_tb;
     ready_mode = READY_RANDOM;
     start_plan();
     run_events();
+    held_ingest_buffer();
+  endtask
+
+  // I1 holds port 0's result until antenna 0's stream of it has left, when
+  // port 2 is off, and port 2's result otherwise. A header while either
+  // stream is stalled is dropped, and the symbol after it is estimated.
+  task automatic held_ingest_buffer();
+    int comb0;
+    int full;
+    int other;
+    int first;
+    int e;
+    comb0 = -1;
+    full = -1;
+    other = -1;
+    for (int s = 0; s < symbols; s++) begin
+      if (enables(s) == 4'b0011 && comb0 < 0)
+        comb0 = s;
+      else if (enables(s) == 4'b1111 && full < 0)
+        full = s;
+    end
+    for (int s = 0; s < symbols; s++)
+      if (s != comb0 && s != full && table_of(s) == table_of(full) && other < 0)
+        other = s;
+    if (comb0 < 0 || full < 0 || other < 0 || table_of(comb0) != table_of(full)) begin
+      error($sformatf("case %s lacks the symbols of the held bank test", case_name));
+      return;
+    end
+    first = events.size();
+    e = add_later_event(comb0, cycle + 3000, 1);
+    stall_until_next(e, 0, 0, 100, 200);
+    void'(add_later_event(full, events[e].header + SPACING, 0));
+    e = add_later_event(full, events[e].header + 2*SPACING, 1);
+    stall_until_next(e, 2, 0, 100, 200);
+    void'(add_later_event(other, events[e].header + SPACING, 0));
+    e = add_later_event(other, events[e].header + 2*SPACING, 1);
+
+    // a symbol with every port off sends nothing and frees its context
+    e = add_later_event(other, events[e].header + SPACING, 1);
+    events[e].no_ports = 1;
+    void'(add_later_event(full, events[e].header + SPACING, 1));
+    run_later(first);
   endtask
 
   // register writes and swaps in every phase of the previous symbol
@@ -1171,6 +1307,52 @@ module shuksan_ce_tb;
     ready_mode = READY_RANDOM;
     start_plan();
     run_events();
+    held_result_bank();
+  endtask
+
+  // W holds port 3's result until its stream has left, so the next symbol
+  // waits committed behind it, keeps its own context through a dropped
+  // header with another window, and then runs on its own.
+  task automatic held_result_bank();
+    int held;
+    int waiting;
+    int dropped;
+    int last;
+    int first;
+    int e;
+    held = -1;
+    waiting = -1;
+    dropped = -1;
+    last = -1;
+    for (int s = 0; s < symbols; s++)
+      if (enables(s) == 4'b1111) begin
+        if (held < 0)
+          held = s;
+        else if (waiting < 0)
+          waiting = s;
+      end
+    for (int s = 0; s < symbols; s++)
+      if (s != held && s != waiting && waiting >= 0 && dropped < 0 && table_of(s) == table_of(waiting)
+          && param(s, 6) != param(waiting, 6) && param(s, 7) != param(waiting, 7))
+        dropped = s;
+    for (int s = 0; s < symbols; s++)
+      if (s != held && s != waiting && s != dropped && last < 0)
+        last = s;
+    if (held < 0 || waiting < 0 || dropped < 0 || last < 0) begin
+      error($sformatf("case %s lacks the symbols of the held bank test", case_name));
+      return;
+    end
+    first = events.size();
+    e = add_later_event(held, cycle + 3000, 1);
+    void'(add_later_event(waiting, events[e].header + SPACING, 1));
+    void'(add_later_event(dropped, events[e].header + 2*SPACING, 0));
+    void'(add_later_event(last, events[e].header + 3*SPACING, 1));
+    events[e].stall_port = 3;
+    events[e].stall_antenna = 0;
+    events[e].stall_index = 100;
+    events[e].stall_event = e + 2;
+    events[e].stall_offset = 300;
+    run_later(first);
   endtask
 
   // broken tone traffic, each case followed by a good symbol
@@ -1697,6 +1879,38 @@ module shuksan_ce_tb;
       wait (expected.size() == 0);
       mirror_known[REG_THRESHOLD2] = 0;
     end
+
+    held_transform_bank();
+  endtask
+
+  // With port 2 off and port 3 on, I0 is held until the first stage of
+  // port 3's transform, which starts once port 1 has left W. Antenna 3's
+  // stream of port 1 is stalled and released 250 cycles before the next
+  // header, too early for any stage of 256 reads to end, so that header is
+  // dropped.
+  task automatic held_transform_bank();
+    int held;
+    int next;
+    int first;
+    int e;
+    held = -1;
+    next = -1;
+    for (int s = 0; s < symbols; s++)
+      if (enables(s) == 4'b1011 && held < 0)
+        held = s;
+    for (int s = 0; s < symbols; s++)
+      if (s != held && next < 0)
+        next = s;
+    if (held < 0 || next < 0) begin
+      error($sformatf("case %s lacks the symbols of the held bank test", case_name));
+      return;
+    end
+    first = events.size();
+    e = add_later_event(held, cycle + 3000, 1);
+    stall_until_next(e, 1, 3, 100, -250);
+    void'(add_later_event(held, events[e].header + SPACING, 0));
+    void'(add_later_event(next, events[e].header + 2*SPACING, 1));
+    run_later(first);
   endtask
 
   // random full-range tables, table reads in coefficient loads, and DMRS_ID against the header
@@ -1893,6 +2107,9 @@ module shuksan_ce_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     verbose = $test$plusargs("verbose");
+    trace = $test$plusargs("trace");
+    if ($value$plusargs("trace=%s", trace_target))
+      $display("note: the trace goes to this log, not to %s", trace_target);
     if (!$value$plusargs("program_at=%d", program_at))
       program_at = 0;
     if (!$value$plusargs("period_ns=%f", core_period))
@@ -1925,12 +2142,12 @@ module shuksan_ce_tb;
     case (test_name)
       "workload": budget_cycles = 60000 + 6 * SPACING;
       "stalls": budget_cycles = 60000 + 8 * (SPACING + 7500);
-      "enables": budget_cycles = 60000 + symbols * SPACING;
-      "registers": budget_cycles = 60000 + (symbols < 6 ? 6 : symbols) * SPACING;
+      "enables": budget_cycles = 70000 + (symbols + 7) * SPACING;
+      "registers": budget_cycles = 70000 + ((symbols < 6 ? 6 : symbols) + 4) * SPACING;
       "broken": budget_cycles = 60000 + 10 * SPACING;
       "ring": budget_cycles = 90000 + 4 * SPACING;
       "coefficients": budget_cycles = 60000 + (symbols + 2*RACE_SPAN + 1) * SPACING;
-      default: budget_cycles = 60000 + 16 * SPACING;
+      default: budget_cycles = 70000 + 19 * SPACING;
     endcase
     fork
       begin
