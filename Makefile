@@ -31,7 +31,7 @@ SLOW_LIBS_shuksan_ce = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow
 	$(BUILD)/ihp/sram/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
 	$(PARTITION_VIEWS)/ce_antenna_slow.lib
 
-.PHONY: setup synth floorplan place cts route final abstract floorplan-check early pictures power-sources signoff own-checks handoff clean-block ci
+.PHONY: setup synth floorplan place cts route final abstract floorplan-check early pictures power-sources sky130 signoff own-checks handoff clean-block ci
 
 setup: $(BUILD)/ihp/setup.mk
 
@@ -121,6 +121,20 @@ power-sources: $(BUILD)/shuksan_ce/results/6_final.odb
 $(BUILD)/shuksan_ce/results/6_final.odb:
 	$(MAKE) --no-print-directory -C $(PROJECT) final BLOCK=shuksan_ce
 
+# sky130 reference: synthesis, fanout buffering and timing at ss, 1.60 V, 100 C
+SKY130 = $(BUILD)/sky130
+SKY130_RTL_FILES = $(patsubst $(PROJECT)/rtl/ihp/%,$(PROJECT)/rtl/sky130/%,$(RTL_FILES))
+
+sky130: $(SKY130)/reports/summary.txt
+
+$(SKY130)/reports/summary.txt: $(SKY130_RTL_FILES) $(wildcard $(PROJECT)/flow/sky130/*)
+	mkdir -p $(SKY130)/reports
+	rm -f $(SKY130)/reports/summary.txt
+	cd $(PROJECT) && RTL_FILES="$(SKY130_RTL_FILES)" FLOW_HOME=$(FLOW_HOME) SKY130_BUILD=$(SKY130) \
+		yosys -q -l $(SKY130)/synth.log -c flow/sky130/synth.tcl
+	cd $(PROJECT) && SKY130_BUILD=$(SKY130) $(OPENROAD) flow/sky130/buffer.tcl > $(SKY130)/buffer.log 2>&1
+	cd $(PROJECT) && SKY130_BUILD=$(SKY130) sta -no_init -exit flow/sky130/sta.tcl > $(SKY130)/sta.log 2>&1
+
 # every level from the RTL to GDS, then sign-off and the project's own
 # scripts. The sign-off verdicts are read from their reports, since an open
 # run exits 0.
@@ -130,6 +144,7 @@ signoff:
 	$(MAKE) --no-print-directory final BLOCK=shuksan_ce
 	signoff run signoff/ce_antenna.toml -j $(NUM_CORES)
 	signoff run signoff/shuksan_ce.toml -j $(NUM_CORES)
+	$(MAKE) --no-print-directory sky130
 	$(MAKE) --no-print-directory own-checks
 
 own-checks:
@@ -137,9 +152,9 @@ own-checks:
 	$(OPENROAD) $(PROJECT)/tests/floorplan/check.tcl
 	tests/scan/run.sh
 	tests/traces/run.sh
-	tests/flat_timing/run.sh
-	tests/clocks/run.sh
-	tests/utilization/run.sh
+	sta -no_init -exit tests/flat_timing/flat_timing.tcl
+	$(OPENROAD) tests/clocks/clocks.tcl
+	$(OPENROAD) tests/utilization/utilization.tcl
 
 # hand-off views of both levels under build/handoff
 HANDOFF = $(BUILD)/handoff
