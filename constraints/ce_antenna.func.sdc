@@ -12,8 +12,12 @@ if {![info exists ::env(CE_FLOW_TEST_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# drivers, loads and variation
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+# drivers, loads and variation. The partition's timing views are written
+# with CE_VIEW set and no port driver, since the top drives each pin with
+# its own cells and a driver here would count into every arc of the view.
+if {![info exists ::env(CE_VIEW)]} {
+  set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

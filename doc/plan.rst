@@ -442,3 +442,558 @@ partitions' transforms take about 6,600 cycles after the commit. With no
 backpressure the last estimate leaves about 7,600 cycles after the last tone,
 against the limit of 14,500. The next symbol's first tone comes at least
 7,500 cycles after the last one.
+
+Floorplan
+---------
+
+The block is hardened in two levels. The antenna partition ``ce_antenna``
+is built once, with its three two-port macros, and placed four times in the
+top level ``shuksan_ce``, which adds the two coefficient tables and the
+top's own logic. Both levels are rectangles whose sizes follow from their
+synthesized area, as derived under Sizes and margins. Placement rows are
+3.78 um high and sites 0.48 um wide, and the scripts round every position
+to them.
+
+Partition
+~~~~~~~~~
+
+The three macros stand in one column along the partition's west core edge,
+which becomes its outer edge in the top level. Each macro has all its pins
+on one long edge, so the column is arranged to turn every pin row towards
+a channel between two macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Instance
+     - Place in the column
+     - Orientation
+     - Pins face
+   * - I0
+     - ``u_banks/u_ram_i0/u_macro``
+     - top, against the core's north edge
+     - R0
+     - down, channel A
+   * - W
+     - ``u_banks/u_ram_w/u_macro``
+     - middle
+     - MX
+     - up, channel A
+   * - I1
+     - ``u_banks/u_ram_i1/u_macro``
+     - bottom, on the core's south edge
+     - MX
+     - up, channel B
+
+Channel A, between W and I0, serves two pin rows and channel B, between I1
+and W, serves one. Of the height that the three macros leave free, channel B
+gets two fifths, rounded down to whole rows, and W is placed on the next
+row above it. I0 takes the highest row at which it fits, and channel A gets
+the rest. In R02 channel B is 101.17 um and channel A 142.75 um high,
+measured between the macros' edges. The macros are locked, and rows stop
+10 um from every macro (``MACRO_KEEPOUT_UM``), so no cell sits against a
+macro's side or in front of its pins.
+
+The signal pins lie on the south edge east of the column, on Metal4. The row
+starts 20 um east of the column's keep-out and ends 20 um short of the core's
+east edge. The pins are spread evenly over it in the groups below, from west
+to east, with one empty pitch between groups and the bits of each bus in
+ascending order. The pitch is a whole number of sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+   * - tones
+     - ``tone_valid``, ``tone_data[23:0]``
+   * - symbol header
+     - ``sym_start``, ``sym_accept``, ``sym_commit``, ``sym_discard``,
+       ``sym_gold_x1[30:0]``, ``sym_gold_x2[30:0]``
+   * - symbol context
+     - ``cfg_port_enable[3:0]``, ``cfg_window_pre[6:0]``,
+       ``cfg_window_post[7:0]``
+   * - clock, reset and test
+     - ``core_rst_n``, ``core_clk``, ``test_mode``, ``scan_en``,
+       ``scan_in[3:0]``, ``scan_out[3:0]``
+   * - readback stream
+     - ``rd_request``, ``rd_port[1:0]``, ``rd_credit``, ``rd_valid``,
+       ``rd_last``, ``rd_data[31:0]``
+   * - impulse response taps
+     - ``cir_valid``, ``cir_comb``, ``cir_last``, ``cir_index[7:0]``,
+       ``cir_data[31:0]``
+   * - status
+     - ``stat_ingest_ready``, ``stat_ingest_done``, ``stat_port_ready[3:0]``
+
+The power grid has Metal1 rails along the rows and TopMetal1 straps 2.2 um
+wide at a pitch of 75.6 um, which run north to south over the whole
+partition and reach its boundary. The TopMetal1 straps are the partition's
+``VDD`` and ``VSS`` pins. The macros' supplies are upright Metal4 bars, which
+the cell grid does not reach, so a grid over each macro adds Metal5 straps
+2.0 um wide at a pitch of 12.0 um that cross the bars and join the TopMetal1
+straps above. Metal5 elsewhere is left to signals. Signals are routed on
+Metal2 to Metal5, and Metal1 holds the cells' pins and the rails.
+
+Top level
+~~~~~~~~~
+
+The four partitions sit in a 2x2 grid above a strip along the south edge
+that holds the top's own logic. The channels between them are 30.24 um
+wide in both directions, which is 30 um rounded up to whole sites and rows.
+The east partitions are mirrored, so that in all four the macro column lies
+on the die's outer edge, and the logic and the pin row lie towards the
+central channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Place
+     - Orientation
+   * - ``u_ant0``
+     - south-west, on the strip
+     - R0
+   * - ``u_ant1``
+     - north-west
+     - R0
+   * - ``u_ant2``
+     - north-east
+     - MY
+   * - ``u_ant3``
+     - south-east, on the strip
+     - MY
+   * - ``u_coef_bank/g_table[0].u_table.u_macro``
+     - east end of the strip, on the core's south edge
+     - MX, pins up
+   * - ``u_coef_bank/g_table[1].u_table.u_macro``
+     - east end of the strip, above table 0
+     - R0, pins down
+
+The two coefficient tables are 784.48 um long and stand against the core's
+east edge, and both pin rows face the channel between them. The upper
+table keeps at least 20 um below ``u_ant3``, whose south-edge pins lie
+partly above it. Partitions and tables are locked, and rows stop 5 um from
+each of them.
+
+The delay-spread estimator receives the taps of all four partitions, whose
+``cir_`` pins all lie near the central channel. For global placement its
+cells (``u_dse/*``) are held to a region 800 um wide (``ESTIMATOR_REGION_UM``)
+that spans the strip's height and is centred below the central channel.
+Other cells may share the region. It is removed before the repair that
+follows global placement (``flow/shuksan_ce/release_region.tcl``), because
+detailed placement keeps every cell outside a region's group out of the
+region, and the buffers that repair puts on the estimator's nets would be
+stranded there.
+
+Tones and estimates share the south edge, and the ring and test pins use the
+west edge. The south pins are on Metal4 and the west pins on Metal3. Each
+group below is spread evenly over its span at a whole number of sites or
+tracks, in the order given from west to east on the south edge and from
+south to north on the west edge, with the bits of each bus in ascending
+order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports, in order
+     - Span
+   * - south, west half
+     - ``tone_start``, ``tone_slot[4:0]``, ``tone_symbol[3:0]``,
+       ``tone0_valid``, ``tone0_data[23:0]``, ``tone1_valid``,
+       ``tone1_data[23:0]``
+     - from 20 um inside the core's west edge to 10 um short of the centre
+   * - south, centre
+     - ``core_clk``, then ``core_rst_n`` four sites east of it
+     - the die's centre line
+   * - south, east half
+     - ``tone2_valid``, ``tone2_data[23:0]``, ``tone3_valid``,
+       ``tone3_data[23:0]``, ``est_valid``, ``est_ready``, ``est_last``,
+       ``est_antenna[1:0]``, ``est_port[1:0]``, ``est_index[7:0]``,
+       ``est_data[63:0]``
+     - from 10 um east of the centre to 20 um short of the coefficient
+       tables, so that no estimate pin lies below them
+   * - west, lower
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[15:0]``,
+       ``ring_out_valid``, ``ring_out_data[15:0]``
+     - beside the strip, 10 um inside its south and north edges
+   * - west, upper
+     - ``test_mode``, ``scan_en``, ``scan_in[23:0]``, ``scan_out[23:0]``
+     - beside ``u_ant0``, from 10 um above the strip to the top of ``u_ant0``
+
+The top's grid has Metal1 rails and TopMetal1 straps 2.2 um wide at a pitch
+of 75.6 um, as in the partition, and TopMetal2 straps 6.0 um wide at a pitch
+of 50.4 um that run west to east across the whole die. The TopMetal2 straps
+are the top's supply pins and are fed at the die's west and east edges.
+The top's TopMetal1 straps are kept off the partitions, because the
+partitions' free TopMetal1 tracks carry the north partitions' buses over the
+south ones. To keep them off, the grid is built with a TopMetal1 obstruction
+over each partition, which is removed once the grid exists
+(``flow/shuksan_ce/pdn_done.tcl``). A grid over each partition joins its
+TopMetal1 straps to the TopMetal2 straps above, and the coefficient tables
+get the same Metal5 grid as the partition's macros. Signals are routed on
+Metal2 to TopMetal1, and TopMetal2 carries only power.
+
+The top sees the partition through an abstract (``flow/ce_antenna/views.tcl``).
+It blocks Metal1 to Metal5 over the whole partition, where the partition
+routes, and on TopMetal1 only the partition's own supply straps, so the top
+can route between them. The abstract declares X and Y symmetry, so the east
+partitions can be placed mirrored.
+
+Clocking and test
+-----------------
+
+Clocks
+~~~~~~
+
+The block has two clocks, asynchronous to each other. ``core_clk`` enters
+at the centre of the south edge and clocks the strip, the coefficient tables
+and the four partitions. ``ring_clk`` enters on the west edge and clocks
+only the ring side of the ring node.
+
+Each partition has its own tree from its ``core_clk`` pin to its registers
+and to the clock pins of its macros. The top's tree drives the top's
+registers, the tables' clock pins and the four partition clock pins, and it
+allows for the insertion delay behind each partition pin, which the
+partition's Liberty view gives as its clock tree arcs. The views are
+written from the routed partition, one Liberty for each corner (slow, fast
+and typical), each in an OpenROAD session of its own, because with several
+corners loaded every view would get the slow corner's clock to output. The
+port driver and load of the partition's constraints are taken out of the
+views, since the top adds its own. Where the top is placed ahead of the
+routed partition, as in CI, the views come from the placed partition, which
+has no tree. Their clock tree arcs are then removed, and the top sees the
+partition's clock as ideal.
+
+The trees are built with clusters of at most 8 sinks within 30 um and
+buffers at most 100 um apart, because the kit's fanout limit of 8 binds the
+clock nets too. Clusters of 60 um left leaf nets whose slew at the typical
+corner exceeded the 150 ps that sign-off allows on a clock pin.
+
+The macro clock pins (``A_CLK`` and ``B_CLK`` of each 256x32 macro,
+``A_CLK`` of each 256x64 table) are on the ungated ``core_clk`` and are
+skewed early by design. The macros' read path, about 5.3 ns from clock to
+data at the slow corner, binds, while their address and data inputs have
+about 5 ns to spare. Once the tree is built, each macro is given a
+sg13g2_buf_8 of its own beside its clock pins, fed from the output of the
+first buffer of its branch, in place of its leaf (``flow/early_macro_clocks.tcl``).
+The read data is captured in a flop beside the macro's pins on the
+registers' tree.
+
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is a ``ce_clock_gate``, which is the kit's sg13g2_slgcp_1
+with the functional enable on ``GATE`` and ``scan_en`` on its test enable
+``SCE``. Every gated clock therefore runs during scan shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Clock runs
+   * - transform datapath, in each partition
+     - ``u_fft/u_datapath_gate``
+     - while a transform is in progress
+   * - delay-spread estimator
+     - ``u_dse/u_clock_gate``
+     - on a start, while taps or sums are in flight, and during the
+       normalization and the decision
+   * - interpolator coefficient registers
+     - ``u_interp/g_phase[*].g_set[*].g_word[*].u_gate``, one for each
+       table word
+     - while that word is loaded from the table
+   * - interpolator tap window
+     - ``u_interp/u_window_gate``
+     - when an input word or a flush step is taken
+   * - interpolator products
+     - ``u_interp/u_pipe_gate``
+     - while the product pipeline holds data and the output is ready
+   * - crossbar credit FIFO
+     - ``u_xbar/g_entry[*].u_gate``, one for each of the 16 entries
+     - when that entry is written
+
+Resets
+~~~~~~
+
+Each raw reset is released through a ``ce_reset_sync``, two flops with an
+asynchronous clear. In ``test_mode`` the synchronizer passes the raw reset
+straight through, so the tester controls reset during scan. The partitions
+take the raw ``core_rst_n`` from the top's pin and synchronize their own
+copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Clock
+     - Raw reset
+     - Resets
+   * - ``u_core_reset_sync``
+     - ``core_clk``
+     - ``core_rst_n``
+     - the top's core logic
+   * - ``u_ring_reset_sync``
+     - ``ring_clk``
+     - ``ring_rst_n``
+     - the ring node
+   * - ``u_ant0/u_reset_sync`` to ``u_ant3/u_reset_sync``
+     - ``core_clk``
+     - ``core_rst_n``
+     - each partition
+   * - ``u_ring_node/u_link/u_core_reset_sync``
+     - ``ring_clk``
+     - ``core_rst_n``
+     - the ring node's view of the core reset, which opens its error window
+
+The register handshake and the ring reset cross between the clocks through
+two-flop ``ce_sync`` synchronizers, which have no bypass.
+
+Scan
+~~~~
+
+Every flop is on a scan chain. The flow replaces each flop by its scan
+equivalent at the end of the floorplan stage (``flow/scan_replace.tcl``),
+before the power grid, because the replacement does not run once the grid
+exists. The RTL declares the scan ports and ties each ``scan_out`` low.
+
+After global placement the chains are stitched in placement order
+(``flow/scan_stitch.tcl``). The flops of one clock are walked in bands
+40 um high, from south to north and alternately west to east and east to
+west, and the walk is cut into chains of equal length. The last flop of a
+chain drives its ``scan_out`` in place of the tie. Clock gate cells and
+macros are not on chains. The plan of chains is set for each block by
+``SCAN_PLAN``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Chains at the block's ports
+     - Chains at the top's ports
+   * - partition
+     - ``core_clk``
+     - 0 to 3
+     - 4a to 4a + 3 through ``u_ant``\ a
+   * - top
+     - ``core_clk``
+     - 16 to 22
+     - 16 to 22
+   * - top
+     - ``ring_clk``
+     - 23
+     - 23
+
+A chain holds at most 1,000 flops and never mixes the two clocks. A chain
+never ends on a synchronizer flop (instances matching ``*sync*``) or on a
+flop that already drives a port, because the sign-off's crossing check
+fails a chain that ends on a synchronizer's first stage. Where the walk
+would end on such a flop, it is swapped with the nearest earlier flop that
+may end the chain. In R02 the partition's chains hold 305, 305, 305 and 302
+flops.
+
+Modes
+~~~~~
+
+The constraints are written for three modes. In all of them the setup
+uncertainty is 0.2 ns, the hold uncertainty 50 ps and the derates 5% early
+and late, inputs are driven by sg13g2_buf_2 and outputs carry 20 fF. The
+two clocks stay asynchronous in every mode, and every crossing between them
+and every raw reset, including the partitions' ``core_rst_n`` pins, has
+``set_max_delay -ignore_clock_latency 7.0`` and ``set_false_path -hold``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``core_clk``
+     - ``ring_clk``
+     - ``test_mode``
+     - ``scan_en``
+     - Effect
+   * - ``func``
+     - 7.142 ns
+     - 40 ns
+     - 0
+     - 0
+     - Reset synchronizers in use, flops take their functional input, and
+       clock gates follow their enables.
+   * - ``shift``
+     - 40 ns
+     - 40 ns
+     - 1
+     - 1
+     - Raw resets reach the flops, every flop takes its scan input, and
+       every clock gate is open.
+   * - ``capture``
+     - 40 ns
+     - 40 ns
+     - 1
+     - 0
+     - Raw resets reach the flops, flops take their functional input, and
+       clock gates follow their enables.
+
+The flow times the functional mode with ``test_mode`` and ``scan_en`` left
+free (``CE_FLOW_TEST_FREE``), so that repair also sees the shift paths and
+fixes their hold. Sign-off reads the functional mode with both held at 0.
+
+Sizes and margins
+-----------------
+
+Partition size
+~~~~~~~~~~~~~~
+
+The partition's core holds its synthesized cells and its three macros at
+the starting utilization of 53% (``CORE_UTILIZATION_TARGET``), in a
+rectangle twice as wide as it is high (``flow/ce_antenna/size.tcl``). Cells
+are counted after the buffers of the logic mapping are removed, as the
+floorplan stage removes them next. The core's height is the square root of
+half its area, rounded to whole rows, and its width is the area over that
+height, rounded to whole sites. A margin of 10 um, rounded up to 10.08 um of
+sites and 11.34 um of rows, surrounds the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Cells after synthesis
+     - 13,707
+     - R01
+   * - Cell area
+     - 167,935 um2
+     - R02
+   * - Macro area, three macros of 702.83 by 136.97 um
+     - 288,800 um2
+     - R02
+   * - Core area, (167,935 + 288,800) / 0.53
+     - 861,764 um2
+     - R02
+   * - Core
+     - 1,310.40 by 657.72 um
+     - R02
+   * - Die
+     - 1,330.56 by 680.40 um
+     - R02
+   * - Placed utilization
+     - 58%
+     - R02
+
+The macro column takes 410.91 um of the core's height, which leaves
+246.81 um for the two channels, and 607.57 um of core width remain east of
+it for the logic and the pin row.
+
+Top-level size
+~~~~~~~~~~~~~~
+
+The top's die follows from the partitions (``flow/shuksan_ce/size.tcl``).
+The core is two partition dies and one channel wide. Its height is the
+strip, two partition dies and one channel. The strip is 330 um high unless the
+top's own cells, at 53%, and the two tables need more over the core's
+width, and it is rounded up to whole rows. The same margin as in the
+partition surrounds the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Core width, 2 x 1,330.56 + 30.24 um
+     - 2,691.36 um
+     - R03d
+   * - Top's own cell area
+     - 634,447 um2
+     - R03d
+   * - Table area, two tables of 784.48 by 118.78 um
+     - 186,361 um2
+     - macro view
+   * - Strip, (634,447 / 0.53 + 186,361) / 2,691.36 rounded up
+     - 514.08 um
+     - R03d
+   * - Core height, 514.08 + 2 x 680.40 + 30.24 um
+     - 1,905.12 um
+     - R03d
+   * - Die
+     - 2,711.52 by 1,927.80 um, 1.41:1
+     - R03d
+
+The strip exceeds the planned 330 um, and the die falls short of about
+1.6:1, because the top's own logic is larger than planned. The strip's
+height stands open in the sign-off's pending list.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every partition port is registered inside the partition, and the top places
+a register beside each partition pin. A path across the boundary therefore
+runs from one register to another, and the period is split equally at the
+pin, so that each level can be closed alone. In functional mode each side
+gets half the period, and the capturing side's half also holds the setup
+time and the clock uncertainty. The minimum delays are zero, so each side
+holds its own registers against a change at the clock edge.
+The ``sym_`` and ``cfg_`` inputs stay static while a symbol runs but are
+timed as single-cycle paths, because no multicycle relation is proven for
+them. The derivation is kept with the partition's sign-off configuration in
+Antenna partition port budgets.
+
+Budgets count from the mean clock arrival at the registers, which exists
+only once the tree is built. The flow therefore reads the constraints again
+after clock tree synthesis and before timing repair
+(``flow/post_cts.tcl``). The top's tree is balanced to the partition views'
+insertion delay, so that the register beside a pin and the partition's
+register behind it see the clock at the same time within the tree's skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Input (ns)
+     - Output (ns)
+   * - every partition data and scan port
+     - ``func``
+     - 3.571
+     - 3.571
+   * - ``tone*``
+     - ``func``
+     - 2.9
+     -
+   * - ``est_*``
+     - ``func``
+     - 3.6
+     - 3.6
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``func``
+     - 18.0
+     - 18.0
+   * - top ``scan_in``, ``scan_out`` of chains 0 to 22
+     - ``func``
+     - 3.571
+     - 3.571
+   * - top ``scan_in[23]``, ``scan_out[23]``
+     - ``func``
+     - 20.0
+     - 20.0
+   * - every data and scan port, both levels
+     - ``shift``, ``capture``
+     - 20.0
+     - 20.0
+
+All budgets are maximum delays, and every minimum delay is zero. The scan
+ports carry test data only, so in functional mode they get half the period
+of their chain's clock. The raw resets have no budget and are bounded as
+crossings, as given under Modes.
+
+IR drop
+~~~~~~~
+
+The static IR limit of 3% per rail is shared between the levels, because
+the top's grid feeds the partitions' supply pins and the two drops add. The
+partition's share is 1.5%, from its TopMetal1 supply pins to its cells, and
+the top's share is 1.5%, from the feed points on the TopMetal2 straps at the
+die's west and east edges to the partitions' pins and the top's own cells.

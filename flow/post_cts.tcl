@@ -4,6 +4,9 @@
 # CE_SDC.
 set ::clock_tree_built 1
 read_sdc $::env(CE_SDC)
+
+source [file join [file dirname [info script]] early_macro_clocks.tcl]
+detailed_placement
 estimate_parasitics -placement
 
 source [file join [file dirname [info script]] rebuffer_chains.tcl]

@@ -62,6 +62,8 @@ export CTS_CLUSTER_DIAMETER = 30
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW)/post_cts.tcl
+export EARLY_CLOCK_MACROS = RM_IHPSG13_*
+export EARLY_CLOCK_BUFFER = sg13g2_buf_8
 
 # routing. The macro column leaves a 10 um lane on the west edge and a
 # 100 um channel between I1 and W, where Metal2 and Metal3 are the only

@@ -12,6 +12,7 @@ set sram_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p2
 read_liberty $platform/lib/sg13g2_stdcell_$suffix.lib
 read_liberty $::env(BUILD)/ihp/sram/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram_suffix.lib
 read_db results/[dict get {place 3_place final 6_final} $source].odb
+set ::env(CE_VIEW) 1
 read_sdc $::env(PROJECT)/constraints/ce_antenna.func.sdc
 if {$source eq "final"} {
   read_spef results/6_final.spef
@@ -22,11 +23,9 @@ if {$source eq "final"} {
   set_clock_latency -source 0 [all_clocks]
 }
 
-# The model would count the SDC's port driver and load into every arc, and
-# the top adds its own, so both are taken out here. A routed partition's
-# clock tree stays in the model as its insertion delay, which the top's
-# tree allows for.
-set_drive 0 [all_inputs]
+# The model would count the port load into every arc, and the top adds its
+# own, so it is taken out here. A routed partition's clock tree stays in
+# the model as its insertion delay, which the top's tree allows for.
 set_load 0 [all_outputs]
 write_timing_model -library_name ce_antenna_$corner $views/ce_antenna_$corner.lib
 

@@ -72,6 +72,11 @@ export CTS_CLUSTER_DIAMETER = 30
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW)/post_cts.tcl
+export EARLY_CLOCK_MACROS = RM_IHPSG13_*
+export EARLY_CLOCK_BUFFER = sg13g2_buf_8
+# Setup repair on the built tree stops once three quarters of the failing
+# endpoints are repaired; the rest waits for the routed ECO.
+export TNS_END_PERCENT = 75
 
 # routing
 # The flow reads these at the floorplan and keeps them in the database, so
