@@ -150,8 +150,9 @@ signoff:
 own-checks:
 	tests/xcheck/run.sh
 	$(OPENROAD) $(PROJECT)/tests/floorplan/check.tcl
-	tests/scan/run.sh
-	tests/traces/run.sh
+	python3 tests/scan/scan_shift.py ce_antenna
+	python3 tests/scan/scan_shift.py shuksan_ce
+	python3 tests/traces/compare_traces.py
 	sta -no_init -exit tests/flat_timing/flat_timing.tcl
 	$(OPENROAD) tests/clocks/clocks.tcl
 	$(OPENROAD) tests/utilization/utilization.tcl

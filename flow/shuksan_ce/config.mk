@@ -44,7 +44,8 @@ export MACRO_TABLE0 = *coef*0*u_macro
 export MACRO_TABLE1 = *coef*1*u_macro
 export MACRO_KEEPOUT_UM = 5
 export ESTIMATOR_PATTERN = u_dse/*
-export ESTIMATOR_REGION_UM = 800
+# about 70% of the region for the estimator's 173,000 um2 of cells (R05)
+export ESTIMATOR_REGION_UM = 480
 export MAKE_TRACKS = $(FLOW)/make_tracks.tcl
 export TAPCELL_TCL = $(FLOW)/cut_rows.tcl
 export PDN_TCL = $(FLOW)/shuksan_ce/pdn.tcl
@@ -83,7 +84,7 @@ export TNS_END_PERCENT = 75
 # global routing reads them again.
 export FASTROUTE_TCL = $(FLOW)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW)/pre_global_route.tcl
-export ROUTING_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
+export ROUTING_ADJUSTMENTS = Metal2 0.4 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.1
 export SKIP_REPORT_METRICS = 1
 export POST_DETAIL_ROUTE_TCL = $(FLOW)/eco.tcl
 

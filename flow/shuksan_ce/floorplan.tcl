@@ -59,8 +59,10 @@ foreach inst [$block getInsts] {
 
 # The delay-spread estimator takes the four partitions' taps, which all
 # arrive at the central channel's mouth. Its cells are held to a region of
-# the strip below that channel, which other cells may share, because left
-# free its lanes spread over 700 um of the strip and into the channels.
+# the strip below that channel, because left free its lanes spread over
+# 700 um of the strip and into the channels. Global placement keeps other
+# cells out of the region although it is inclusive, so the region is sized
+# for the estimator alone (ESTIMATOR_REGION_UM).
 set estimator_width $::env(ESTIMATOR_REGION_UM)
 set estimator_lx [expr {$site * round(($east_x - $channel_x / 2 - $estimator_width / 2) / $site)}]
 set region [odb::dbRegion_create $block estimator]
