@@ -57,6 +57,9 @@ module ce_fft (
   logic signed [16:0] product_i;
   logic signed [16:0] product_q;
   logic [1:0]         butterfly_phase;
+  logic               next_inverse;
+  logic [1:0]         next_step_digit;
+  logic [1:0]         next_butterfly_phase;
   logic signed [16:0] butterfly_in_i;
   logic signed [16:0] butterfly_in_q;
   logic signed [18:0] butterfly_out_i;
@@ -205,14 +208,24 @@ module ce_fft (
   assign butterfly_in_i = inverse_q ? 17'(sample_i) : product_i;
   assign butterfly_in_q = inverse_q ? 17'(sample_q) : product_q;
 
+  // The butterfly registers its output selects from the next cycle's phase.
+  // The wrap from LAST_STEP to zero also adds one to the low digit of step,
+  // because LAST_STEP ends in digit 3.
+  assign next_inverse = start && !busy ? inverse : inverse_q;
+  assign next_step_digit = step[1:0] + {1'b0, running};
+  assign next_butterfly_phase = next_inverse ? next_step_digit : next_step_digit + 2'd1;
+
   ce_fft_butterfly u_butterfly (
-    .clk      (datapath_clk),
-    .inverse  (inverse_q),
-    .phase    (butterfly_phase),
-    .sample_i (butterfly_in_i),
-    .sample_q (butterfly_in_q),
-    .result_i (butterfly_out_i),
-    .result_q (butterfly_out_q)
+    .clk          (datapath_clk),
+    .core_clk     (core_clk),
+    .rst_n        (rst_n),
+    .phase        (butterfly_phase),
+    .next_phase   (next_butterfly_phase),
+    .next_inverse (next_inverse),
+    .sample_i     (butterfly_in_i),
+    .sample_q     (butterfly_in_q),
+    .result_i     (butterfly_out_i),
+    .result_q     (butterfly_out_q)
   );
 
   // forward outputs rnd(y / 2)

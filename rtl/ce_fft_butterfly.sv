@@ -1,7 +1,10 @@
 module ce_fft_butterfly (
   input  logic               clk,
-  input  logic               inverse,
+  input  logic               core_clk,
+  input  logic               rst_n,
   input  logic [1:0]         phase,
+  input  logic [1:0]         next_phase,
+  input  logic               next_inverse,
   input  logic signed [16:0] sample_i,
   input  logic signed [16:0] sample_q,
   output logic signed [18:0] result_i,
@@ -28,8 +31,8 @@ module ce_fft_butterfly (
   logic signed [18:0] second_sum_q;
   logic signed [18:0] second_difference_i;
   logic signed [18:0] second_difference_q;
-  logic               second_of_pair;
-  logic               second_pair;
+  logic               next_second_of_pair;
+  logic               next_second_pair;
   logic               pick_difference_i;
   logic               pick_difference_q;
 
@@ -88,10 +91,23 @@ module ce_fft_butterfly (
   // outputs y0, y2, y1, y3 in phases 1, 2, 3, 0
   // B +- jD was formed with D's parts swapped, so the sign of jD decides
   // whether the sum or the difference of each part is y1.
-  assign second_of_pair = !phase[0];
-  assign second_pair = phase[1] == phase[0];
-  assign pick_difference_i = second_of_pair ^ (second_pair && inverse);
-  assign pick_difference_q = second_of_pair ^ (second_pair && !inverse);
+  assign next_second_of_pair = !next_phase[0];
+  assign next_second_pair = next_phase[1] == next_phase[0];
+
+  // The selects are decoded a cycle ahead, so that the multiplier's operand
+  // adder sees them straight from flops. They run on the ungated clock with
+  // a reset, because a start changes the direction while the datapath clock
+  // is stopped.
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_difference_i <= 1'b0;
+      pick_difference_q <= 1'b0;
+    end else begin
+      pick_difference_i <= next_second_of_pair ^ (next_second_pair && next_inverse);
+      pick_difference_q <= next_second_of_pair ^ (next_second_pair && !next_inverse);
+    end
+  end
+
   assign result_i = pick_difference_i ? second_difference_i : second_sum_i;
   assign result_q = pick_difference_q ? second_difference_q : second_sum_q;
 
