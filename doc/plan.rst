@@ -533,7 +533,8 @@ partition and reach its boundary. The TopMetal1 straps are the partition's
 the cell grid does not reach, so a grid over each macro adds Metal5 straps
 2.0 um wide at a pitch of 12.0 um that cross the bars and join the TopMetal1
 straps above. Metal5 elsewhere is left to signals. Signals are routed on
-Metal2 to Metal5, and Metal1 holds the cells' pins and the rails.
+Metal2 to Metal5, and Metal1 holds the cells' pins and the rails. With
+Metal2 to Metal4 alone the partition's global route overflowed (runs R05).
 
 Top level
 ~~~~~~~~~

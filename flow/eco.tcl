@@ -19,9 +19,31 @@ report_worst_slack -min
 
 global_route -start_incremental
 repair_design_helper
+
+# Every cell is placed and routed again below, so sizing need not keep the
+# footprint.
+set ::env(MATCH_CELL_FOOTPRINT) 0
 set ::env(SETUP_MOVE_SEQUENCE) unbuffer,sizeup,swap,clone,split
 repair_timing_helper -setup
 repair_timing_helper -hold
+
+# Timing repair removes port buffers, and the scan stitch ends chains on
+# flops that drive their port directly. Each output port driven by other
+# than a buffer gets one of its own.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set net [$bterm getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+  regsub -all {[][]} [$bterm getName] _ tag
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_ports [$bterm getName]] \
+    -buffer_name port_buffer_$tag -net_name port_net_$tag
+}
 detailed_placement
 global_connect
 
@@ -36,12 +58,6 @@ foreach net [$block getNets] {
   }
 }
 global_route -end_incremental
+# The routed database is written next, without a second extraction, which
+# would drop the router's minimum-area patches.
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
-
-extract_parasitics -ext_model_file $rules
-write_spef $::env(RESULTS_DIR)/5_2_eco.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco.spef
-}
-report_worst_slack -max
-report_worst_slack -min

@@ -25,6 +25,7 @@ export OPENROAD_HIERARCHICAL = 0
 # ABC's area script gives faster logic on this kit than its speed script
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7142
+export SYNTH_CANONICALIZE_TCL = $(FLOW)/ce_antenna/keep_registers.tcl
 
 # floorplan: core from the synthesized area, macro column, pins, scan flops
 export PRE_FLOORPLAN_TCL = $(FLOW)/ce_antenna/size.tcl
