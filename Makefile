@@ -114,12 +114,12 @@ pictures:
 	done
 
 # feed points of the top's grid for signoff's IR-drop check, written from
-# the routed top into the committed signoff/shuksan_ce.power.toml
-power-sources: $(BUILD)/shuksan_ce/results/6_final.odb
+# the top's floorplan into the committed signoff/shuksan_ce.power.toml
+power-sources: $(BUILD)/shuksan_ce/results/2_floorplan.odb
 	ODB=$< OUT=$(PROJECT)/signoff/shuksan_ce.power.toml $(OPENROAD) $(PROJECT)/flow/shuksan_ce/power_sources.tcl
 
-$(BUILD)/shuksan_ce/results/6_final.odb:
-	$(MAKE) --no-print-directory -C $(PROJECT) final BLOCK=shuksan_ce
+$(BUILD)/shuksan_ce/results/2_floorplan.odb:
+	$(MAKE) --no-print-directory -C $(PROJECT) floorplan BLOCK=shuksan_ce
 
 # sky130 reference: synthesis, fanout buffering and timing at ss, 1.60 V, 100 C
 SKY130 = $(BUILD)/sky130
@@ -181,8 +181,8 @@ clean-block:
 ci:
 	python3 -m pytest -q -p no:cacheprovider model/tests
 	tests/xcheck/run.sh
-	signoff run signoff/ce_antenna.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD)/signoff-ci/ce_antenna
-	signoff run signoff/shuksan_ce.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD)/signoff-ci/shuksan_ce
+	signoff run signoff/ce_antenna.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(BUILD)/signoff-ci/ce_antenna
+	signoff run signoff/shuksan_ce.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(BUILD)/signoff-ci/shuksan_ce
 	$(MAKE) --no-print-directory place BLOCK=ce_antenna
 	$(MAKE) --no-print-directory early BLOCK=ce_antenna
 	$(MAKE) --no-print-directory place BLOCK=shuksan_ce VIEW_SOURCE=place

@@ -5,6 +5,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 definition, picture = sys.argv[1], sys.argv[2]
+width = int(sys.argv[3]) if len(sys.argv) > 3 else 1600
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 build = os.environ["BUILD"]
 
@@ -55,5 +56,5 @@ for layer in view.each_layer():
             layer.frame_color = colour
             layer.dither_pattern = 0 if key in ("Metal5", "TopMetal1") else 1
 view.zoom_fit()
-view.save_image(picture, 1600, 1000)
+view.save_image(picture, width, width * 5 // 8)
 print("wrote", picture)

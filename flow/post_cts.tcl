@@ -8,6 +8,9 @@ read_sdc $::env(CE_SDC)
 source [file join [file dirname [info script]] early_macro_clocks.tcl]
 detailed_placement
 estimate_parasitics -placement
+source [file join [file dirname [info script]] clock_sinks.tcl]
+detailed_placement
+estimate_parasitics -placement
 
 source [file join [file dirname [info script]] rebuffer_chains.tcl]
 repair_timing_helper -setup

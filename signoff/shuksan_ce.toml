@@ -1,4 +1,4 @@
-include = "signoff/shuksan_ce.limits.toml"
+include = ["signoff/shuksan_ce.limits.toml", "signoff/shuksan_ce.power.toml"]
 design = "designs/shuksan_ce.json"
 
 [files]

@@ -65,6 +65,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW)/post_cts.tcl
 export EARLY_CLOCK_MACROS = RM_IHPSG13_*
 export EARLY_CLOCK_BUFFER = sg13g2_buf_8
+export CLOCK_SINK_REACH_UM = 150
 
 # routing. The macro column leaves a 10 um lane on the west edge and a
 # 100 um channel between I1 and W, where Metal2 and Metal3 are the only
@@ -76,6 +77,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW)/pre_global_route.tcl
 export ROUTING_ADJUSTMENTS = Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15
 export SKIP_REPORT_METRICS = 1
 export POST_DETAIL_ROUTE_TCL = $(FLOW)/eco.tcl
+export ECO_ROUNDS = 2
 
 # finishing
 export USE_FILL = 1

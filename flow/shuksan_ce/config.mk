@@ -75,6 +75,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW)/post_cts.tcl
 export EARLY_CLOCK_MACROS = RM_IHPSG13_*
 export EARLY_CLOCK_BUFFER = sg13g2_buf_8
+export CLOCK_SINK_REACH_UM = 150
 # Setup repair on the built tree stops once three quarters of the failing
 # endpoints are repaired; the rest waits for the routed ECO.
 export TNS_END_PERCENT = 75
@@ -87,6 +88,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW)/pre_global_route.tcl
 export ROUTING_ADJUSTMENTS = Metal2 0.4 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.1
 export SKIP_REPORT_METRICS = 1
 export POST_DETAIL_ROUTE_TCL = $(FLOW)/eco.tcl
+export ECO_ROUNDS = 1
 
 # finishing
 export USE_FILL = 1
