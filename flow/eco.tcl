@@ -15,6 +15,13 @@ set_max_fanout 8 [current_design]
 set ::env(MATCH_CELL_FOOTPRINT) 0
 set ::env(SETUP_MOVE_SEQUENCE) unbuffer,sizeup,swap,clone,split
 
+# The extraction here uses the nominal rules, while sign-off times the slow
+# corner on rules about 11% higher, and each route moves wires again. Setup,
+# slew and capacitance are therefore repaired with margins.
+set ::env(SETUP_SLACK_MARGIN) 0.2
+set ::env(SLEW_MARGIN) 30
+set ::env(CAP_MARGIN) 30
+
 # The route stage does not keep the platform's extraction rules in its
 # environment.
 set rules [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
@@ -34,22 +41,38 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   repair_timing_helper -setup
   repair_timing_helper -hold
 
-  # Timing repair removes port buffers, and the scan stitch ends chains on
-  # flops that drive their port directly. Each output port driven by other
-  # than a buffer gets one of its own.
+  # Timing repair removes port buffers, and the scan stitch joins chains to
+  # their ports directly. Each output port driven by other than a buffer,
+  # and each input port that reaches logic other than buffers, delay cells
+  # and flops, gets a buffer of its own.
   foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT"} continue
     set net [$bterm getNet]
-    set driver ""
+    set logic 0
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+      set master [[$iterm getInst] getMaster]
+      if {![$master isSequential] && ![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_dlygate* [$master getName]]} {
+        set logic 1
       }
     }
-    if {$driver eq "" || [string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
     regsub -all {[][]} [$bterm getName] _ tag
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_ports [$bterm getName]] \
-      -buffer_name port_buffer_${round}_$tag -net_name port_net_${round}_$tag
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [[$iterm getInst] getMaster]
+        }
+      }
+      if {$driver eq "" || [string match sg13g2_buf_* [$driver getName]]} continue
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_ports [$bterm getName]] \
+        -buffer_name port_buffer_${round}_$tag -net_name port_net_${round}_$tag
+    } elseif {[$bterm getIoType] eq "INPUT" && [$net getSigType] ne "CLOCK"} {
+      if {!$logic} continue
+      set loads [lmap iterm [$net getITerms] {
+        get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }]
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+        -buffer_name port_buffer_${round}_$tag -net_name port_net_${round}_$tag
+    }
   }
 
   # electrical repair last, over what timing repair added
