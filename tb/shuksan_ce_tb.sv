@@ -438,13 +438,20 @@ module shuksan_ce_tb;
       checker_clear();
     end
 
+  // A simulator applies an asynchronous reset on its edge only, so a flop
+  // that powers up with its synchronized reset already low clears at the
+  // first clock edge. The check starts from the second edge in reset.
+  int reset_edges = 0;
+
   always @(posedge core_clk) begin
     if (armed) begin
       if (!core_rst_n) begin
-        if (est_valid)
+        if (est_valid && reset_edges > 0)
           error("est_valid high while core_rst_n is asserted");
+        reset_edges++;
         holding = 0;
       end else begin
+        reset_edges = 0;
         if (holding && (!est_valid || {est_data, est_antenna, est_port, est_index, est_last} !== held))
           error($sformatf("offer changed before it was taken: valid %b antenna %0d port %0d index %0d, held antenna %0d port %0d index %0d",
                           est_valid, est_antenna, est_port, est_index, held[12:11], held[10:9], held[8:1]));
