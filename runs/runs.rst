@@ -2,9 +2,9 @@ Runs
 ====
 
 One row for each run that decided something. Timing is at the slow corner
-with 5% derates and 0.2 ns of setup uncertainty. Before the clock tree the
-clocks are ideal and hold is not judged. Overflow and DRC counts belong to
-routing, which has not been run.
+with 5% derates and 0.2 ns of setup uncertainty, and hold at the fast
+corner. Before the clock tree the clocks are ideal and hold is not judged.
+Routed figures are sign-off's, on its own extraction.
 
 .. list-table::
    :header-rows: 1
@@ -66,3 +66,59 @@ routing, which has not been run.
      - not judged
      - not run
      - 2,711.52 x 1,927.80 um
+   * - R04
+     - sky130 reference
+     - synthesis at 90 MHz, ss 1.60 V 100 C
+     - +3.779 (estimate)
+     - 0
+     - not judged
+     - not run
+     - 136,352 cells, 890,721 um2
+   * - R05a
+     - ``ce_antenna``
+     - routed, first sign-off
+     - -0.622
+     -
+     - -0.056
+     - 0 overflow after 123, DRC clean
+     - 59.7%
+   * - R05b
+     - ``ce_antenna``
+     - routed with the ECO
+     - -0.304
+     -
+     - met
+     - 9,800 minimum-area markers
+     -
+   * - R06a
+     - ``shuksan_ce``
+     - global route, 800 um estimator region
+     - -0.615 at the tree
+     -
+     - met
+     - 40,189 overflow
+     - 2,711.52 x 1,927.80 um
+   * - R06b
+     - ``shuksan_ce``
+     - clock tree, global route stopped
+     - -0.681 at the tree
+     - -2.2
+     - met
+     - 12,252 to 17,705 overflow
+     - 2,711.52 x 1,927.80 um
+   * - R05c
+     - ``ce_antenna``
+     - routed, two ECO rounds
+     - -0.226
+     -
+     - met
+     - not reached
+     -
+   * - R05d
+     - ``ce_antenna``
+     - routed, ECO with margins, full sign-off
+     - -0.037
+     - -0.051
+     - +0.076
+     - DRC clean
+     - 60.1%, 229,797 um2 of cells
