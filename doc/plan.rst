@@ -670,7 +670,10 @@ partition's clock as ideal.
 The trees are built with clusters of at most 8 sinks within 30 um and
 buffers at most 100 um apart, because the kit's fanout limit of 8 binds the
 clock nets too. Clusters of 60 um left leaf nets whose slew at the typical
-corner exceeded the 150 ps that sign-off allows on a clock pin.
+corner exceeded the 150 ps that sign-off allows on a clock pin. The tree
+builder also hangs a few registers on an upper level of the tree, so every
+register more than 150 um from the buffer that drives it gets a buffer of
+its own beside it (``flow/clock_sinks.tcl``).
 
 The macro clock pins (``A_CLK`` and ``B_CLK`` of each 256x32 macro,
 ``A_CLK`` of each 256x64 table) are on the ungated ``core_clk`` and are
