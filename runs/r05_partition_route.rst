@@ -67,7 +67,8 @@ R05d signs off every check but three (26 passed):
 The gate-level failure came from the bench: with random power-up state, a
 flop whose synchronized reset starts low is cleared only at the first
 clock edge, where the bench already checked ``est_valid``. The check now
-starts at the second edge in reset.
+starts at the second edge in reset, and ``signoff run --only gatesim`` on
+the R05d layout then passes 24 of 24 runs.
 
 A trial with signals on Metal2 to Metal4 only, to leave Metal5 to the top,
 overflowed by 3,641 in global routing and was dropped.
