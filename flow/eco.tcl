@@ -11,9 +11,9 @@ set_propagated_clock [all_clocks]
 set_max_fanout 8 [current_design]
 
 # Every cell is placed and routed again below, so sizing need not keep the
-# footprint, and rebuffering stays off as in the rest of the flow.
+# footprint. Each block gives its own repair moves (ECO_SETUP_MOVES).
 set ::env(MATCH_CELL_FOOTPRINT) 0
-set ::env(SETUP_MOVE_SEQUENCE) unbuffer,sizeup,swap,clone,split
+set ::env(SETUP_MOVE_SEQUENCE) $::env(ECO_SETUP_MOVES)
 
 # The extraction here uses the nominal rules, while sign-off times the slow
 # corner on rules about 11% higher, and each route moves wires again. Setup,
@@ -43,14 +43,14 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 
   # Timing repair removes port buffers, and the scan stitch joins chains to
   # their ports directly. Each output port driven by other than a buffer,
-  # and each input port that reaches logic other than buffers, delay cells
-  # and flops, gets a buffer of its own.
+  # and each input port that reaches other than buffers and delay cells,
+  # a flop included, gets a buffer of its own.
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     set logic 0
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
-      if {![$master isSequential] && ![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_dlygate* [$master getName]]} {
+      if {![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_dlygate* [$master getName]]} {
         set logic 1
       }
     }

@@ -77,7 +77,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW)/pre_global_route.tcl
 export ROUTING_ADJUSTMENTS = Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15
 export SKIP_REPORT_METRICS = 1
 export POST_DETAIL_ROUTE_TCL = $(FLOW)/eco.tcl
-export ECO_ROUNDS = 2
+# The third round repairs what the second one's new buffers left (R05d).
+export ECO_ROUNDS = 3
+# The last setup path of R05d is a small gate on a long wire, which only a
+# buffer mends. A holding of every net to 0.9 ns of slew crashed repair
+# (ODB-1200), so the ECO may buffer here instead.
+export ECO_SETUP_MOVES = unbuffer,sizeup,swap,buffer,clone,split
 
 # finishing
 export USE_FILL = 1
