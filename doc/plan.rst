@@ -540,11 +540,22 @@ Top level
 ~~~~~~~~~
 
 The four partitions sit in a 2x2 grid above a strip along the south edge
-that holds the top's own logic. The channels between them are 30.24 um
-wide in both directions, which is 30 um rounded up to whole sites and rows.
+that holds the top's own logic. The vertical channel between them is
+30.24 um wide and the horizontal one 60.48 um high, which is 30 um and 60 um
+rounded up to whole sites and rows (``CHANNEL_X_UM``, ``CHANNEL_Y_UM``). At
+30 um the horizontal channel overflowed in global routing (R07).
 The east partitions are mirrored, so that in all four the macro column lies
 on the die's outer edge, and the logic and the pin row lie towards the
 central channel.
+
+No rows run beside the partitions, so the channels hold no cells and every
+register and repeater of the top sits in the strip
+(``flow/shuksan_ce/rows.tcl``). The north partitions' buses leave their pins
+into the horizontal channel, rise to TopMetal1 there and run straight down
+over the south partitions to the strip. When the channels had rows, global
+placement put the near-partition registers of the north partitions in them,
+which drew the buses along the channels and over the partitions, where no
+horizontal layer is free, and global routing overflowed by 999 (R07).
 
 .. list-table::
    :header-rows: 1
@@ -573,15 +584,17 @@ central channel.
 
 The two coefficient tables are 784.48 um long and stand against the core's
 east edge, and both pin rows face the channel between them. The upper
-table keeps at least 20 um below ``u_ant3``, whose south-edge pins lie
-partly above it. Partitions and tables are locked, and rows stop 5 um from
+table keeps at least 30 um below ``u_ant3``, whose south-edge pins lie
+partly above it. At 20 um global routing overflowed in that gap (R07). Partitions and tables are locked, and rows stop 5 um from
 each of them.
 
 The delay-spread estimator receives the taps of all four partitions, whose
 ``cir_`` pins all lie near the central channel. For global placement its
-cells (``u_dse/*``) are held to a region 800 um wide (``ESTIMATOR_REGION_UM``)
+cells (``u_dse/*``) are held to a region 480 um wide (``ESTIMATOR_REGION_UM``)
 that spans the strip's height and is centred below the central channel.
-Other cells may share the region. It is removed before the repair that
+The region is inclusive, but global placement keeps other cells out of it,
+so it is sized for the estimator alone, about 74% full. At 800 um it stood
+half empty while the strip beside it packed solid (R06). It is removed before the repair that
 follows global placement (``flow/shuksan_ce/release_region.tcl``), because
 detailed placement keeps every cell outside a region's group out of the
 region, and the buffers that repair puts on the estimator's nets would be
@@ -618,10 +631,13 @@ order.
    * - west, lower
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[15:0]``,
        ``ring_out_valid``, ``ring_out_data[15:0]``
-     - beside the strip, 10 um inside its south and north edges
+     - beside the strip's lower half, from 10 um above its south edge to
+       5 um short of its middle
    * - west, upper
      - ``test_mode``, ``scan_en``, ``scan_in[23:0]``, ``scan_out[23:0]``
-     - beside ``u_ant0``, from 10 um above the strip to the top of ``u_ant0``
+     - beside the strip's upper half, from 5 um above its middle to 10 um
+       short of its north edge. Beside ``u_ant0`` they had only the 10 um
+       margin to leave by, and global routing overflowed there (R07).
 
 The top's grid has Metal1 rails and TopMetal1 straps 2.2 um wide at a pitch
 of 75.6 um, as in the partition, and TopMetal2 straps 6.0 um wide at a pitch
@@ -641,6 +657,15 @@ It blocks Metal1 to Metal5 over the whole partition, where the partition
 routes, and on TopMetal1 only the partition's own supply straps, so the top
 can route between them. The abstract declares X and Y symmetry, so the east
 partitions can be placed mirrored.
+
+The top's own flow reads a copy of the abstract without its Metal5
+obstruction and blocks Metal5 over each partition with an obstruction in
+the top's floorplan instead. The global router takes a block's own Metal5
+obstruction to close TopMetal1 above it as well. With the plain abstract it
+saw no TopMetal1 over any partition, put the north partitions' buses on
+Metal2 and Metal4 across the south ones, and overflowed by 12,252 or more
+(R06). The hand-off keeps the plain abstract. TopMetal1 has three tracks in
+each global-routing cell of 7.2 um, and the top holds none of them back.
 
 Clocking and test
 -----------------
@@ -895,11 +920,11 @@ Top-level size
 ~~~~~~~~~~~~~~
 
 The top's die follows from the partitions (``flow/shuksan_ce/size.tcl``).
-The core is two partition dies and one channel wide. Its height is the
-strip, two partition dies and one channel. The strip is 330 um high unless the
-top's own cells, at 53%, and the two tables need more over the core's
-width, and it is rounded up to whole rows. The same margin as in the
-partition surrounds the core.
+The core is two partition dies and the vertical channel wide. Its height is
+the strip, two partition dies and the horizontal channel. The strip is 330 um
+high unless the top's own cells, at 53%, and the two tables need more over
+the core's width, and it is rounded up to whole rows. The same margin as in
+the partition surrounds the core.
 
 .. list-table::
    :header-rows: 1
@@ -907,24 +932,24 @@ partition surrounds the core.
    * - Figure
      - Value
      - Run
-   * - Core width, 2 x 1,330.56 + 30.24 um
-     - 2,691.36 um
-     - R03d
+   * - Core width, 2 x 1,332.00 + 30.24 um
+     - 2,694.24 um
+     - R07
    * - Top's own cell area
-     - 634,447 um2
-     - R03d
+     - 634,184 um2
+     - R07
    * - Table area, two tables of 784.48 by 118.78 um
      - 186,361 um2
      - macro view
-   * - Strip, (634,447 / 0.53 + 186,361) / 2,691.36 rounded up
+   * - Strip, (634,184 / 0.53 + 186,361) / 2,694.24 rounded up
      - 514.08 um
-     - R03d
-   * - Core height, 514.08 + 2 x 680.40 + 30.24 um
-     - 1,905.12 um
-     - R03d
+     - R07
+   * - Core height, 514.08 + 2 x 680.40 + 60.48 um
+     - 1,935.36 um
+     - R07
    * - Die
-     - 2,711.52 by 1,927.80 um, 1.41:1
-     - R03d
+     - 2,714.40 by 1,958.04 um, 1.39:1
+     - R07
 
 The strip exceeds the planned 330 um, and the die falls short of about
 1.6:1, because the top's own logic is larger than planned. The strip's
@@ -977,20 +1002,23 @@ register behind it see the clock at the same time within the tree's skew.
      - 18.0
    * - top ``scan_in``, ``scan_out`` of chains 0 to 22
      - ``func``
-     - 3.571
-     - 3.571
+     - 2.143
+     - 2.143
    * - top ``scan_in[23]``, ``scan_out[23]``
      - ``func``
-     - 20.0
-     - 20.0
+     - 12.0
+     - 12.0
    * - every data and scan port, both levels
      - ``shift``, ``capture``
      - 20.0
      - 20.0
 
 All budgets are maximum delays, and every minimum delay is zero. The scan
-ports carry test data only, so in functional mode they get half the period
-of their chain's clock. The raw resets have no budget and are bounded as
+ports carry test data only. In functional mode a partition's scan ports get
+half the period, and the top's get 30% of their chain's clock period
+outside, because the partitions' chains run from the top's west edge to the
+far partitions, and at half the period the outputs of ``u_ant2`` missed by
+0.38 ns after the tree (R07). The raw resets have no budget and are bounded as
 crossings, as given under Modes.
 
 IR drop

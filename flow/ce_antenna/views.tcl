@@ -75,3 +75,15 @@ set channel [open $views/ce_antenna.lef w]
 puts -nonewline $channel $text
 close $channel
 file delete $views/ce_antenna.bloated.lef
+
+# The top's own flow reads a copy without the Metal5 obstruction and blocks
+# Metal5 over each partition with obstructions of its own
+# (flow/shuksan_ce/floorplan.tcl). The global router takes a block's Metal5
+# obstruction to close TopMetal1 above it as well, which left the north
+# partitions' buses no way across the south partitions.
+if {[regsub {\n    LAYER Metal5 ;\n(     RECT [^\n]*\n)+} $text "\n" text] != 1} {
+  error "the abstract has no single Metal5 obstruction to move"
+}
+set channel [open $views/ce_antenna.routing.lef w]
+puts -nonewline $channel $text
+close $channel

@@ -6,8 +6,8 @@ PARTITION = $(BUILD)/ce_antenna/views
 
 # libraries: both SRAMs, since the RTL names both, and the placed
 # partition's views
-export ADDITIONAL_LEFS = $(IHP_SRAM_LEFS) $(PARTITION)/ce_antenna.lef
-export ADDITIONAL_GDS = $(IHP_SRAM_GDS)
+export ADDITIONAL_LEFS = $(IHP_SRAM_LEFS) $(PARTITION)/ce_antenna.routing.lef
+export ADDITIONAL_GDS = $(IHP_SRAM_GDS) $(BUILD)/ce_antenna/results/6_final.gds
 export ADDITIONAL_SLOW_LIBS = $(IHP_SRAM_SLOW_LIBS) $(PARTITION)/ce_antenna_slow.lib
 export ADDITIONAL_FAST_LIBS = $(IHP_SRAM_FAST_LIBS) $(PARTITION)/ce_antenna_fast.lib
 export ADDITIONAL_TYP_LIBS = $(IHP_SRAM_TYP_LIBS) $(PARTITION)/ce_antenna_typ.lib
@@ -35,7 +35,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 7142
 # floorplan: die from the partitions, channels and the south strip
 export PRE_FLOORPLAN_TCL = $(FLOW)/shuksan_ce/size.tcl
 export CORE_MARGIN_UM = 10
-export CHANNEL_UM = 30
+# The north partitions' buses spread along the horizontal channel to free
+# TopMetal1 tracks over the south partitions, and at 30 um it overflowed
+# (R07).
+export CHANNEL_X_UM = 30
+export CHANNEL_Y_UM = 60
 export STRIP_UM = 330
 export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = $(FLOW)/scan_replace.tcl
@@ -47,7 +51,7 @@ export ESTIMATOR_PATTERN = u_dse/*
 # about 70% of the region for the estimator's 173,000 um2 of cells (R05)
 export ESTIMATOR_REGION_UM = 480
 export MAKE_TRACKS = $(FLOW)/make_tracks.tcl
-export TAPCELL_TCL = $(FLOW)/cut_rows.tcl
+export TAPCELL_TCL = $(FLOW)/shuksan_ce/rows.tcl
 export PDN_TCL = $(FLOW)/shuksan_ce/pdn.tcl
 export POST_PDN_TCL = $(FLOW)/shuksan_ce/pdn_done.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -85,10 +89,19 @@ export TNS_END_PERCENT = 75
 # global routing reads them again.
 export FASTROUTE_TCL = $(FLOW)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW)/pre_global_route.tcl
-export ROUTING_ADJUSTMENTS = Metal2 0.4 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.1
+# TopMetal1 has three tracks to a global-routing cell, so any share held
+# back costs a whole track, and the north partitions' buses need all three
+# over the south partitions.
+export ROUTING_ADJUSTMENTS = Metal2 0.4 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0
 export SKIP_REPORT_METRICS = 1
+# The first global route ends without overflow (R07), but the incremental
+# routes after its repairs have no iterations of their own and stopped on a
+# few overflowing cells (GRT-0232). The detailed router takes those.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export POST_DETAIL_ROUTE_TCL = $(FLOW)/eco.tcl
 export ECO_ROUNDS = 1
+# rebuffering stays off, as in the rest of the flow
+export ECO_SETUP_MOVES = unbuffer,sizeup,swap,clone,split
 
 # finishing
 export USE_FILL = 1

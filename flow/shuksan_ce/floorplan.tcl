@@ -27,7 +27,7 @@ set partition [[find_instance u_ant0] getMaster]
 set partition_width [ord::dbu_to_microns [$partition getWidth]]
 set partition_height [ord::dbu_to_microns [$partition getHeight]]
 set channel_x [expr {$core_ux - $core_lx - 2 * $partition_width}]
-set channel_y [expr {$row * ceil($::env(CHANNEL_UM) / $row)}]
+set channel_y [expr {$row * ceil($::env(CHANNEL_Y_UM) / $row)}]
 set strip [expr {$core_uy - $core_ly - 2 * $partition_height - $channel_y}]
 set east_x [expr {$core_lx + $partition_width + $channel_x}]
 set north_y [expr {$core_ly + $strip + $partition_height + $channel_y}]
@@ -40,13 +40,14 @@ place_macro -macro_name u_ant3 -location [list $east_x [expr {$core_ly + $strip}
 # Coefficient tables in the strip's east part: the lower one mirrored with
 # its pins up, the upper one as drawn with its pins down, so both face the
 # channel between them that holds the interpolator. The upper one keeps a
-# gap to u_ant3, whose south-edge pins lie partly above it.
+# gap to u_ant3, whose south-edge pins lie partly above it. At 20 um the gap
+# overflowed in global routing (R07).
 set table_lower [find_instance $::env(MACRO_TABLE0)]
 set table_upper [find_instance $::env(MACRO_TABLE1)]
 set table_width [ord::dbu_to_microns [[$table_lower getMaster] getWidth]]
 set table_height [ord::dbu_to_microns [[$table_lower getMaster] getHeight]]
 set table_x [expr {$site * floor(($core_ux - $table_width) / $site)}]
-set gap 20.0
+set gap 30.0
 set upper_y [expr {$core_ly + $row * floor(($strip - $table_height - $gap) / $row)}]
 place_macro -macro_name [$table_lower getName] -location [list $table_x $core_ly] -orientation MX -exact
 place_macro -macro_name [$table_upper getName] -location [list $table_x $upper_y] -orientation R0 -exact
@@ -55,6 +56,15 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus LOCKED
   }
+}
+
+# Metal5 over the partitions, which the top reads from an abstract without
+# it (flow/ce_antenna/views.tcl), is blocked here instead, so that the
+# global router leaves TopMetal1 above it open.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach name {u_ant0 u_ant1 u_ant2 u_ant3} {
+  set box [[$block findInst $name] getBBox]
+  odb::dbObstruction_create $block $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
 # The delay-spread estimator takes the four partitions' taps, which all
@@ -116,12 +126,14 @@ place_pin -pin_name core_clk -layer Metal4 -location [list $centre 0.6] -pin_siz
 place_pin -pin_name core_rst_n -layer Metal4 -location [list [expr {$centre + 4 * $site}] 0.6] -pin_size {0.24 1.2} -force_to_die_boundary
 spread_pins $east Metal4 south [expr {$centre + 10.0}] [expr {$table_x - 20.0}] $site
 
-# West edge, south to north: the ring beside the ring node in the strip,
-# then the test pins
+# West edge of the strip, south to north: the ring beside the ring node,
+# then the test pins. Test pins beside u_ant0 had only the 10 um margin to
+# leave by, where global routing overflowed (R07).
 set ring [ordered_ports {ring_clk ring_rst_n ring_in_valid ring_in_data[*] ring_out_valid ring_out_data[*]}]
 set test [ordered_ports {test_mode scan_en scan_in[*] scan_out[*]}]
-spread_pins $ring Metal3 west [expr {$core_ly + 10.0}] [expr {$core_ly + $strip - 10.0}] 0.42
-spread_pins $test Metal3 west [expr {$core_ly + $strip + 10.0}] [expr {$core_ly + $strip + $partition_height}] 0.42
+set middle [expr {$core_ly + $strip / 2}]
+spread_pins $ring Metal3 west [expr {$core_ly + 10.0}] [expr {$middle - 5.0}] 0.42
+spread_pins $test Metal3 west [expr {$middle + 5.0}] [expr {$core_ly + $strip - 10.0}] 0.42
 
 set placed [llength [concat $west $east $ring $test]]
 if {$placed + 2 != [llength [$block getBTerms]]} {

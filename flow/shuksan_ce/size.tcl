@@ -24,8 +24,8 @@ foreach inst [$block getInsts] {
 
 set row 3.78
 set site 0.48
-set channel_x [expr {$site * ceil($::env(CHANNEL_UM) / $site)}]
-set channel_y [expr {$row * ceil($::env(CHANNEL_UM) / $row)}]
+set channel_x [expr {$site * ceil($::env(CHANNEL_X_UM) / $site)}]
+set channel_y [expr {$row * ceil($::env(CHANNEL_Y_UM) / $row)}]
 set core_width [expr {2 * $partition_width + $channel_x}]
 set needed [expr {($cell_area / 0.53 + $macro_area) / $core_width}]
 set strip [expr {$row * ceil(max($::env(STRIP_UM), $needed) / $row)}]

@@ -253,8 +253,18 @@ lassign $place(u_ant1) a1_lx a1_ly a1_ux a1_uy
 lassign $place(u_ant2) a2_lx a2_ly a2_ux a2_uy
 lassign $place(u_ant3) a3_lx a3_ly a3_ux a3_uy
 check [expr {$a0_uy < $a1_ly && $a3_uy < $a2_ly && $a0_ux < $a3_lx && $a1_ux < $a2_lx}] "u_ant0 south-west, u_ant1 north-west, u_ant2 north-east, u_ant3 south-east"
-set channels [list [expr {$a3_lx - $a0_ux}] [expr {$a2_lx - $a1_ux}] [expr {$a1_ly - $a0_uy}] [expr {$a2_ly - $a3_uy}]]
-check [expr {[tcl::mathfunc::max {*}$channels] <= 30.5 && [tcl::mathfunc::min {*}$channels] >= 29.5}] "channels between partitions are 30 um ([lmap c $channels {format %.2f $c}])"
+set vertical [list [expr {$a3_lx - $a0_ux}] [expr {$a2_lx - $a1_ux}]]
+set horizontal [list [expr {$a1_ly - $a0_uy}] [expr {$a2_ly - $a3_uy}]]
+set channel_x [setting shuksan_ce CHANNEL_X_UM]
+set channel_y [setting shuksan_ce CHANNEL_Y_UM]
+check [expr {[tcl::mathfunc::min {*}$vertical] >= $channel_x && [tcl::mathfunc::max {*}$vertical] < $channel_x + 0.48}] "the vertical channel is $channel_x um ([lmap c $vertical {format %.2f $c}])"
+check [expr {[tcl::mathfunc::min {*}$horizontal] >= $channel_y && [tcl::mathfunc::max {*}$horizontal] < $channel_y + 3.78}] "the horizontal channel is $channel_y um ([lmap c $horizontal {format %.2f $c}])"
+set beside 0
+foreach row [$block getRows] {
+  lassign [box $row] rlx rly rux ruy
+  if {$rly >= $a0_ly} { incr beside }
+}
+check [expr {$beside == 0}] "no row beside the partitions ($beside)"
 set strip [expr {$a0_ly - $core_ly}]
 check [expr {$strip >= 300 && $strip <= 360}] [format "the south strip is about 330 um high (%.1f um)" $strip] floorplan-strip
 
