@@ -133,11 +133,12 @@ antennas are independent of each other. The contract has three rules:
   apart.
 
 A symbol is either accepted on all four antennas or dropped on all four.
-At ``tone_start`` the top accepts the symbol only if every partition has its
-two ingest buffers free and one of the two symbol contexts is free. Otherwise
-the symbol is dropped whole, its tones are ignored, and the sticky flag
-``overrun`` is set. Spacing violations and long ``est_ready`` stalls show in
-this way.
+The top decides in the ninth cycle after the cycle in which ``tone_start`` is
+high. It accepts the symbol only if, in that cycle, every partition has freed
+both ingest buffers of the previous accepted symbol and at most one accepted
+symbol holds a symbol context (section Buffer release). Otherwise the symbol
+is dropped whole, its tones are ignored, and the sticky flag ``overrun`` is
+set. Spacing violations and ``est_ready`` stalls show in this way.
 
 An accepted symbol's ingest stays open until every antenna has received its
 456 tones. It is then committed, and the partitions start transforming. The
@@ -162,10 +163,12 @@ with no estimate of it leaving the block, in each of these cases:
 Tones that arrive while no ingest is open on their antenna, including a
 457th tone and the later tones of a discarded symbol, are ignored and set the
 sticky flag ``stray``. The tones of a dropped symbol are ignored silently.
-A last tone exactly 5,000 cycles after the first is kept. If the last
-expected tone and a new ``tone_start`` arrive in the same cycle, the open
-symbol is committed, not discarded. Tones are ignored while
-``core_rst_n`` is asserted or its synchronized release is pending.
+A last tone exactly 5,000 cycles after the first is kept. A tone in the
+same cycle as a ``tone_start`` belongs to the new symbol. So if the last
+expected tone of an open symbol comes with the next ``tone_start``, the open
+symbol is discarded for its missing tone, and the new one, if accepted, is
+discarded for its lead. Tones are ignored while ``core_rst_n`` is asserted
+or its synchronized release is pending.
 
 Estimate output
 ---------------
@@ -178,13 +181,104 @@ marks index 227. Streams of one symbol never interleave, and all streams of
 a symbol leave before any stream of the next.
 
 ``est_valid`` stays high with stable data until the transfer is taken.
-``est_ready`` may fall for any number of cycles at any point, and no estimate
-is lost or repeated. A stall longer than about 4,000 cycles holds the
-partitions' banks, so that later symbols may be dropped with ``overrun``.
+``est_ready`` can fall for any number of cycles at any point, and no estimate
+is lost or repeated. A stall delays the release of the partitions' ingest
+buffers, and a symbol whose decision comes before they are free is dropped
+with ``overrun``, by the rules of section Buffer release.
 
 With no backpressure the last estimate of a symbol leaves at most 14,500
 cycles after the last tone of the symbol, and the block sustains one symbol
 every 12,500 cycles.
+
+Buffer release
+--------------
+
+Each partition holds the two ingest buffers I0 and I1 of an accepted symbol
+until the steps of the memory schedule (the plan, Memory schedule) no longer
+read them. The steps of a committed symbol start once the previous symbol's
+transforms have finished and W holds none of its results. A discarded
+symbol frees its buffers at the discard. Otherwise the buffers are freed as
+follows, by the ports enabled in the symbol's context.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Buffer
+     - Enabled ports
+     - Freed when
+   * - I0
+     - port 3
+     - the first stage of the forward transform of port 3 (S6) ends
+   * - I0
+     - port 2, not port 3
+     - the first stage of the forward transform of port 2 (S5) ends
+   * - I0
+     - neither port 2 nor port 3
+     - the forward transform of port 1 (S4) ends or is skipped
+   * - I1
+     - port 2
+     - the partition has read the last word of its port 2 stream
+   * - I1
+     - port 0, not port 2
+     - the partition has read the last word of its port 0 stream
+   * - I1
+     - neither port 0 nor port 2
+     - the inverse transform of comb 1 (S2) ends
+
+The top sees a release 3 cycles after it, through the partition's
+``stat_ingest_ready`` and the top's register beside the pin. A symbol
+context is held from the decision that accepts the symbol until the
+interpolator has put out the last estimate of its last stream, which is no
+later than the transfer of that estimate. A symbol with every port disabled
+holds its context until its class decision, and a discarded symbol until
+the discard.
+
+Streams go in port-major order, so antenna 3 frees its buffers last. The
+figures below are for a symbol with every port enabled and no backpressure.
+They count cycles from the cycle of the symbol's last tone, and they were
+taken from the bench's run ``test=workload`` with the release signals of the
+scheduler and the sequencer traced. The earliest accepted ``tone_start`` was
+confirmed by the same run with the symbol spacing shortened, so that the
+next header came 6,327 cycles (accepted) and 6,326 cycles (dropped) after
+the last tone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Event
+     - Cycles after the last tone
+   * - I1 of antenna 3 is freed
+     - 6,333
+   * - The top sees every buffer free
+     - 6,336
+   * - Earliest ``tone_start`` of the next symbol that is accepted
+     - 6,327
+   * - Transfer with ``est_last`` of antenna 3, port 2
+     - 6,342
+   * - Last transfer of the symbol
+     - 7,418
+
+The tone contract puts the next ``tone_start`` at least 7,500 cycles after
+the last tone, so with no backpressure every symbol within the contract is
+accepted. Backpressure only delays a release, because while ``est_ready`` is
+low the output buffer and the interpolator fill, and once the 16-word FIFO
+ahead of the interpolator is full no partition reads a word. For a symbol
+that follows an accepted symbol S with at least one enabled port:
+
+* A ``tone_start`` in or after the cycle of the last transfer of S is
+  accepted.
+* If every port of S is enabled, a ``tone_start`` that comes after S is
+  committed and less than 6,327 cycles after its last tone is dropped.
+* In between, the outcome depends on how far the stall let the streams of S
+  advance, and either outcome is allowed.
+
+A symbol's steps start 10 cycles after its last tone if the previous symbol
+has left W by then. A symbol with every port disabled runs S1 and S2 only.
+The top sees its buffers free 2,159 cycles after its steps start, and its
+class is decided 2,193 cycles after they start, as traced in the bench's run
+``test=enables``.
 
 Ring
 ----
@@ -305,7 +399,7 @@ response and changes nothing.
      - 0
      - [0] select for the next symbol (RO), [1] swap pending (RO), [2]
        table 0 in use (RO), [3] table 1 in use (RO). Writing 1 to [8]
-       requests a swap.
+       requests a swap. The in-use bits are described below.
    * - 0x0009
      - ``STATUS``
      - W1C
@@ -337,12 +431,20 @@ response and changes nothing.
      - none
      - Coefficient table 1, word (address bits 7:0).
 
+A table is in use while an accepted symbol that selects it holds its symbol
+context (section Buffer release). That is from the decision that accepts the
+symbol until the interpolator has put out the last estimate of the symbol,
+or until the discard of a discarded symbol. A symbol with every port
+disabled is committed like any other once all its tones have arrived. It
+sends no estimate and loads no coefficients, but it keeps its table in use
+until its class decision. It counts as accepted in ``SYMBOLS``, and its
+class, which is 0 because no tap is counted, is written to ``CLASS``.
+
 A table write stores ``TABLE_HIGH`` in bits 63:32 and the written data in
 bits 31:0 of the word. It is refused with an error response while the table
-is in use, that is while any accepted symbol that selects it has estimates
-still to leave the interpolator. A table read returns bits 31:0 and loads
-bits 63:32 into ``TABLE_HIGH``. Table reads are always allowed. An access to
-a table waits while the interpolator loads coefficients from it.
+is in use. A table read returns bits 31:0 and loads bits 63:32 into
+``TABLE_HIGH``. Table reads are always allowed. An access to a table waits
+while the interpolator loads coefficients from it.
 
 Register writes take effect from the next ``tone_start``, because each
 symbol uses the context latched at its header. A write and a ``tone_start``
@@ -350,6 +452,13 @@ in the same cycle leave the symbol with the old value. A swap request
 toggles the select for the next symbol and sets swap pending, which clears
 when a ``tone_start`` latches the new select. Two swap requests before the
 next ``tone_start`` cancel each other.
+
+Every ``tone_start`` latches the registers and the select and clears swap
+pending, whether its symbol is then accepted or dropped, and also when it
+discards an open ingest. A dropped symbol uses nothing that it latched. The
+select for the next symbol does not change at a header, so the next
+accepted symbol uses the select that the dropped symbol latched, and swap
+pending reads 0 from the dropped header on.
 
 Resets
 ------
@@ -432,7 +541,8 @@ from the same top register stage, so they arrive together.
    * - ``sym_commit``
      - in
      - Pulse. All four ingests of the open symbol are complete. The
-       partition may start S1.
+       partition starts S1 once the previous symbol's transforms have
+       finished and W holds none of its results.
    * - ``sym_discard``
      - in
      - Pulse. The open ingest is closed. Its tones are discarded and its

@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
+import argparse
 import pathlib
+import re
 import subprocess
 import sys
 
@@ -11,6 +13,7 @@ import golden  # noqa: E402
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 BUILD = ROOT / "build" / "fft" / "unit"
 VECTORS = BUILD / "vectors"
+SIMULATOR_LINE = re.compile(r"^- (\S+:\d+: Verilog \$finish|S i m u l a t i o n   R e p o r t:|Verilator: )")
 SOURCES = [
     "rtl/ce_fft_twiddle_rom.sv",
     "rtl/ce_fft_twiddle.sv",
@@ -98,7 +101,33 @@ def build_cases():
     return schedule.steps
 
 
+def judge(run, step_count):
+    # Verilator reports $finish and its run summary after the bench's last
+    # line, so those lines are set aside and every other line is read.
+    lines = run.stdout.splitlines() + run.stderr.splitlines()
+    bench_lines = [line for line in lines if not SIMULATOR_LINE.match(line)]
+    faults = []
+    if run.returncode != 0:
+        faults.append(f"simulator exit code {run.returncode}")
+    for line in lines:
+        if "BENCH FAIL" in line or line.startswith(("%Error", "%Warning", "%Fatal")) or "Assertion failed" in line:
+            faults.append(line)
+    if not bench_lines or bench_lines[-1] != "BENCH PASS" or bench_lines.count("BENCH PASS") != 1:
+        faults.append("the bench's last line is not its one BENCH PASS")
+    if f"steps {step_count}, errors 0" not in bench_lines:
+        faults.append(f"no line 'steps {step_count}, errors 0'")
+    if not any(line.startswith("FIGURE transform_cycles ") for line in bench_lines):
+        faults.append("no FIGURE transform_cycles line")
+    return faults
+
+
 def main():
+    global BUILD, VECTORS
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", type=pathlib.Path, default=BUILD, help="folder for vectors and the simulator")
+    BUILD = parser.parse_args().build.resolve()
+    VECTORS = BUILD / "vectors"
+
     VECTORS.mkdir(parents=True, exist_ok=True)
     golden.self_check()
     steps = build_cases()
@@ -109,8 +138,13 @@ def main():
     run = subprocess.run([str(BUILD / "obj" / "ce_fft_tb"), f"+vectors={VECTORS}"],
                          cwd=ROOT, capture_output=True, text=True)
     print(run.stdout, end="")
-    lines = run.stdout.strip().splitlines()
-    return 0 if run.returncode == 0 and lines and lines[-1] == "BENCH PASS" else 1
+    print(run.stderr, end="", file=sys.stderr)
+
+    faults = judge(run, len(steps))
+    for fault in faults:
+        print(f"UNIT FAIL {fault}")
+    print("UNIT FAIL ce_fft" if faults else "UNIT PASS ce_fft")
+    return 1 if faults else 0
 
 
 if __name__ == "__main__":
