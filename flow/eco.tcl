@@ -37,7 +37,10 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   report_worst_slack -max
   report_worst_slack -min
 
-  global_route -start_incremental
+  set incremental [expr {![info exists ::env(ECO_GLOBAL_ROUTE_ARGS)]}]
+  if {$incremental} {
+    global_route -start_incremental
+  }
   repair_timing_helper -setup
   repair_timing_helper -hold
 
@@ -90,8 +93,18 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       odb::dbWire_destroy $wire
     }
   }
-  global_route -end_incremental
+  # A block whose incremental route overflows (the top) routes afresh with
+  # iterations of its own.
+  if {$incremental} {
+    global_route -end_incremental
+  } else {
+    source $::env(FASTROUTE_TCL)
+    global_route {*}$::env(ECO_GLOBAL_ROUTE_ARGS)
+  }
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
+  if {!$incremental} {
+    grt::set_allow_congestion 1
+  }
   if {[repair_antennas]} {
     detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
   }

@@ -95,9 +95,16 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW)/pre_global_route.tcl
 export ROUTING_ADJUSTMENTS = Metal2 0.4 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0
 export SKIP_REPORT_METRICS = 1
 # The first global route ends without overflow (R07), but the incremental
-# routes after its repairs have no iterations of their own and stopped on a
-# few overflowing cells (GRT-0232). The detailed router takes those.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# routes after the stage's own repairs have no iterations and stopped on a
+# few overflowing cells (GRT-0232), with or without -allow_congestion. The
+# repairs are left to the routed ECO, which routes globally afresh.
+export SKIP_INCREMENTAL_REPAIR = 1
+export ECO_GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -verbose
+# Antenna repair reroutes incrementally too, and stopped the same way
+# after the global route. The ECO repairs antennas on the routed top, with
+# the router told to leave overflow to the detailed router.
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_DETAIL_ROUTE_TCL = $(FLOW)/eco.tcl
 export ECO_ROUNDS = 1
 # rebuffering stays off, as in the rest of the flow
