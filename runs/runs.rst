@@ -122,3 +122,35 @@ Routed figures are sign-off's, on its own extraction.
      - +0.076
      - DRC clean
      - 60.1%, 229,797 um2 of cells
+   * - R07a
+     - ``shuksan_ce``
+     - global route, TopMetal1 opened over the partitions
+     - -0.491 at the tree
+     -
+     - met
+     - 999 overflow
+     - 2,714.40 x 1,927.80 um
+   * - R07c
+     - ``shuksan_ce``
+     - global route, no rows beside the partitions
+     - -0.004 at the tree
+     -
+     - met
+     - 23 overflow
+     - 2,714.40 x 1,927.80 um
+   * - R07e
+     - ``shuksan_ce``
+     - global route, 60 um horizontal channel
+     - +0.001 at the tree
+     - 0.0
+     - met
+     - no overflow
+     - 2,714.40 x 1,958.04 um
+   * - R08
+     - ``ce_antenna``
+     - routed, three ECO rounds, full sign-off passes
+     - +0.032
+     - 0.0
+     - +0.072
+     - DRC clean
+     - 60.1%, 229,910 um2 of cells

@@ -51,7 +51,7 @@ export ESTIMATOR_PATTERN = u_dse/*
 # about 70% of the region for the estimator's 173,000 um2 of cells (R05)
 export ESTIMATOR_REGION_UM = 480
 export MAKE_TRACKS = $(FLOW)/make_tracks.tcl
-export TAPCELL_TCL = $(FLOW)/shuksan_ce/rows.tcl
+export TAPCELL_TCL = $(FLOW)/cut_rows.tcl
 export PDN_TCL = $(FLOW)/shuksan_ce/pdn.tcl
 export POST_PDN_TCL = $(FLOW)/shuksan_ce/pdn_done.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -101,12 +101,14 @@ export SKIP_REPORT_METRICS = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 export ECO_GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -verbose
 # Antenna repair reroutes incrementally too, and stopped the same way
-# after the global route. The ECO repairs antennas on the routed top, with
-# the router told to leave overflow to the detailed router.
+# after the global route. It runs after detailed routing instead, with the
+# router told to leave overflow to the detailed router.
 export SKIP_ANTENNA_REPAIR = 1
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export PRE_DETAIL_ROUTE_TCL = $(FLOW)/shuksan_ce/allow_congestion.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW)/eco.tcl
-export ECO_ROUNDS = 1
+# No routed ECO round at the top: a round routes the whole top again, about
+# an hour, and the top meets setup after its tree (R07e).
+export ECO_ROUNDS = 0
 # rebuffering stays off, as in the rest of the flow
 export ECO_SETUP_MOVES = unbuffer,sizeup,swap,clone,split
 

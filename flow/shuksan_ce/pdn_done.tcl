@@ -5,3 +5,5 @@ foreach obstruction [[ord::get_db_block] getObstructions] {
     odb::dbObstruction_destroy $obstruction
   }
 }
+
+source [file join [file dirname [info script]] rows.tcl]
