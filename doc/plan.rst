@@ -1029,3 +1029,33 @@ the top's grid feeds the partitions' supply pins and the two drops add. The
 partition's share is 1.5%, from its TopMetal1 supply pins to its cells, and
 the top's share is 1.5%, from the feed points on the TopMetal2 straps at the
 die's west and east edges to the partitions' pins and the top's own cells.
+
+RTL freeze
+----------
+
+The RTL is frozen at the state of commit ``5aab749``, the last to change
+``rtl/``. The partition passes its whole sign-off on it (R08), and the top
+meets setup and hold after its clock tree (R07e). A later change to the RTL
+needs a reason from a report, a review or a failing test, and the run that
+gave it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline
+     - Measured utilization
+     - Run
+   * - ``ce_antenna``
+     - die 1,332.00 by 680.40 um, core 1,311.84 by 657.72 um
+     - 60.1% of the core for cells and macros, 42.6% of the core less the
+       macros and their halos for cells
+     - R08, routed
+   * - ``shuksan_ce``
+     - die 2,714.40 by 1,958.04 um, core 2,694.24 by 1,935.36 um
+     - 55.0% of the die less the partitions, the tables and their halos for
+       the top's own cells, 59.4% with the tables
+     - R07, placed
+
+The utilization figures come from ``tests/utilization/utilization.tcl``. The
+top's free area includes the channels, which hold no rows.
