@@ -18,22 +18,23 @@ lef = "build/ce_antenna/views/ce_antenna.lef"
 gds = "build/ce_antenna/results/6_final.gds"
 lib = { slow = "build/ce_antenna/views/ce_antenna_slow.lib", typical = "build/ce_antenna/views/ce_antenna_typ.lib", fast = "build/ce_antenna/views/ce_antenna_fast.lib" }
 
-# scan ports in functional mode: half the period of their chain's clock
+# scan ports in functional mode: 30% of their chain's clock period outside,
+# since the partitions' chains cross the die from the west edge
 [[timing.port]]
 name = "scan_in[23]"
 modes = ["func"]
-input_ns = [0.0, 20.0]
+input_ns = [0.0, 12.0]
 
 [[timing.port]]
 name = "scan_out[23]"
 modes = ["func"]
-output_ns = [0.0, 20.0]
+output_ns = [0.0, 12.0]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 3.571]
-output_ns = [0.0, 3.571]
+input_ns = [0.0, 2.143]
+output_ns = [0.0, 2.143]
 
 [[mode]]
 name = "func"

@@ -99,6 +99,9 @@ export SKIP_REPORT_METRICS = 1
 # few overflowing cells (GRT-0232), with or without -allow_congestion. The
 # repairs are left to the routed ECO, which routes globally afresh.
 export SKIP_INCREMENTAL_REPAIR = 1
+# The grid's via stacks in the channels left 3 overflowing cells (R07i),
+# which the detailed router takes.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose -allow_congestion
 export ECO_GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -verbose
 # Antenna repair reroutes incrementally too, and stopped the same way
 # after the global route. It runs after detailed routing instead, with the
