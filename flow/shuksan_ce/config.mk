@@ -88,7 +88,7 @@ export TNS_END_PERCENT = 75
 # The flow reads these at the floorplan and keeps them in the database, so
 # global routing reads them again.
 export FASTROUTE_TCL = $(FLOW)/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW)/pre_global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW)/shuksan_ce/pre_global_route.tcl
 # TopMetal1 has three tracks to a global-routing cell, so any share held
 # back costs a whole track, and the north partitions' buses need all three
 # over the south partitions.
@@ -99,8 +99,8 @@ export SKIP_REPORT_METRICS = 1
 # few overflowing cells (GRT-0232), with or without -allow_congestion. The
 # repairs are left to the routed ECO, which routes globally afresh.
 export SKIP_INCREMENTAL_REPAIR = 1
-# The grid's via stacks in the channels left 3 overflowing cells (R07i),
-# which the detailed router takes.
+# The first route leaves two overflowing cells at partition pins (R07k),
+# which the detailed router takes (see pre_global_route.tcl).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose -allow_congestion
 export ECO_GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -verbose
 # Antenna repair reroutes incrementally too, and stopped the same way
