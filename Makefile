@@ -31,7 +31,7 @@ SLOW_LIBS_shuksan_ce = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow
 	$(BUILD)/ihp/sram/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
 	$(PARTITION_VIEWS)/ce_antenna_slow.lib
 
-.PHONY: setup synth floorplan place cts route final abstract floorplan-check early pictures power-sources sky130 signoff own-checks handoff clean-block ci
+.PHONY: setup synth floorplan place cts route final abstract floorplan-check early pictures power-sources sky130 signoff own-checks antenna-strict handoff clean-block ci
 
 setup: $(BUILD)/ihp/setup.mk
 
@@ -156,6 +156,16 @@ own-checks:
 	sta -no_init -exit tests/flat_timing/flat_timing.tcl
 	$(OPENROAD) tests/clocks/clocks.tcl
 	$(OPENROAD) tests/utilization/utilization.tcl
+	$(MAKE) --no-print-directory antenna-strict
+
+# the kit's antenna deck, crediting a diode only on its own net, on each
+# level's GDS
+antenna-strict:
+	status=0; \
+	for block in ce_antenna shuksan_ce; do \
+		tests/antenna/strict.sh $(BUILD)/$$block/results/6_final.gds $$block $(BUILD)/antenna-strict/$$block || status=1; \
+	done; \
+	exit $$status
 
 # hand-off views of both levels under build/handoff
 HANDOFF = $(BUILD)/handoff
