@@ -83,6 +83,10 @@ export CLOCK_SINK_REACH_UM = 150
 # Setup repair on the built tree stops once three quarters of the failing
 # endpoints are repaired; the rest waits for the routed ECO.
 export TNS_END_PERCENT = 75
+# The interpolator's and coefficient bank's cells fill the strip between
+# the tables, and the repairs on the tree left 17 of them without a site
+# within the default 500 sites and 100 rows (DPL-0036, R09).
+export POST_CTS_PLACEMENT_ARGS = -max_displacement {1500 300}
 
 # routing
 # The flow reads these at the floorplan and keeps them in the database, so
