@@ -110,5 +110,45 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
 }
 
+# Nets that the detailed router left with violations are routed again from
+# fresh guides. On the top it kept 18 shorts between TopMetal1 wires and
+# the partitions' supply straps through its last 40 iterations (R09).
+proc violating_nets {report} {
+  set block [ord::get_db_block]
+  set nets {}
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach source [regexp -all -inline {net:\S+} $line] {
+      set name [string range $source 4 end]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        utl::error FLW 821 "a violation names the unknown net $name"
+      }
+      if {[$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
+      }
+    }
+  }
+  close $channel
+  return [lsort -unique $nets]
+}
+
+set report $::env(REPORTS_DIR)/5_route_drc.rpt
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set nets [violating_nets $report]
+  if {![llength $nets]} break
+  utl::info FLW 822 "routing [llength $nets] nets with violations again"
+  global_route -start_incremental
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $report -verbose 1
+}
+
 # The routed database is written next, without a further extraction, which
 # would drop the router's minimum-area patches.

@@ -101,12 +101,47 @@ skips those repairs, runs antenna repair after detailed routing with
 overflow left to the detailed router, and has no routed ECO round, since a
 round routes the whole top again.
 
+In R07k the first route left two cells over capacity, at pins of
+``u_ant3`` where the cell just inside the partition's edge has no
+horizontal track, and the incremental route after power recovery stopped
+on them (GRT-0116). A hook of the top's now gives every incremental route
+``-allow_congestion``, so that those two cells go to the detailed router as
+well.
+
+The detailed route of R07l fell from 28,443 violations to 635 in eleven
+iterations and then stalled. Every violation lay over the upper
+coefficient table. 356 cells stood in the 30 um gap between that table and
+``u_ant3`` (192 of the top's own, 118 of the interpolator and 45 of the
+coefficient bank), and their nets crossed the table to logic south of it,
+on Metal4 between the macro's supply pins and on TopMetal1, whose 1.64 um
+wires fill two of the three tracks that the router counts in a cell.
+
+.. code-block:: text
+
+   R07l  [INFO DRT-0199]   Number of violations = 28443.    (iteration 0)
+         [INFO DRT-0199]   Number of violations = 635.      (iteration 10)
+         434 Short, 310 Metal Spacing, 21 cut; Metal4 375, TopMetal1 258, Metal5 98
+         Metal4 shorts against VDD and VSS: x 2,000 to 2,700 um, y 374 to 493 um
+
+Counting two TopMetal1 tracks over the tables (R07n) raised the global
+route's overflow to 394, so the demand over the table was real. The rows
+over the table in that gap now go after global placement, and detailed
+placement moves the 356 cells west and south of the table. Removing those
+rows before global placement (R07m) placed at -1.10 ns, but two placements
+from one floorplan, one with and one without the cut after global
+placement (R07o, seven threads), both came to -1.04 ns at
+``u_interp/rounded[61]``, with the interpolator's lanes spread over 600 um
+of the strip either way. The cut is therefore not the cause of that
+spread.
+
 Open
 ----
 
 The placed timing of R07e was read at the partition scan budget of half the
 period, which the synthesis-time copy of the SDC still held (-0.293 ns at
-``scan_out[10]``). The top's own cells are placed but the channels now hold
-no repeaters, so the north buses are driven across the south partitions by
-single buffers. The antenna rule on nets that cross a partition edge is not
-checked (the abstract carries no antenna values).
+``scan_out[10]``). The runs after R07i read the 30% budget, and their
+placements differ from R07i's. The top's own cells are placed but the
+channels hold no repeaters, so the north buses are driven across the south
+partitions by single buffers. The antenna rule on nets that cross a
+partition edge is checked only by ``tests/antenna/strict.sh``, since the
+abstract carries no antenna values.
