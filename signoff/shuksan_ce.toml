@@ -12,9 +12,12 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# The top is laid out with the abstract that leaves Metal5 to the top's own
+# obstruction over each partition, so that the router keeps TopMetal1 over
+# them (runs R07).
 [[macro]]
 name = "ce_antenna"
-lef = "build/ce_antenna/views/ce_antenna.lef"
+lef = "build/ce_antenna/views/ce_antenna.routing.lef"
 gds = "build/ce_antenna/results/6_final.gds"
 lib = { slow = "build/ce_antenna/views/ce_antenna_slow.lib", typical = "build/ce_antenna/views/ce_antenna_typ.lib", fast = "build/ce_antenna/views/ce_antenna_fast.lib" }
 
@@ -60,6 +63,24 @@ scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "raw resets, each released through a two-flop synchronizer in its own domain"
+
+# ring node register access: request and acknowledge cross through
+# two-flop synchronizers, and each side holds its data until the other side
+# has taken it on the synchronized strobe
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_link.access_request", "u_ring_node.u_access.access_acknowledge"]
+reason = "four-phase handshake between the ring link and the register access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_link.access_address", "u_ring_node.u_link.access_write", "u_ring_node.u_link.access_write_data"]
+reason = "request held by the ring link from its request until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.reg_read_data", "u_regs.reg_error"]
+reason = "read response held by the register file from the access until the next request"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
