@@ -51,6 +51,15 @@ sdc = ["constraints/shuksan_ce.shift.sdc"]
 name = "capture"
 sdc = ["constraints/shuksan_ce.capture.sdc"]
 
+# Each partition takes the raw core reset into a synchronizer of its own,
+# which the partition's sign-off checks. Listed first, this entry takes the
+# crossings that end at the partitions' pins.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_ant0.core_rst_n", "u_ant1.core_rst_n", "u_ant2.core_rst_n", "u_ant3.core_rst_n"]
+reason = "raw core reset into the partitions, each synchronized inside its partition"
+
 # test modes bypass the reset synchronizers, so the raw resets reach the flops
 [[crossing]]
 scheme = "other"
