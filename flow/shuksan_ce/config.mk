@@ -120,4 +120,9 @@ export ECO_ROUNDS = 0
 export ECO_SETUP_MOVES = unbuffer,sizeup,swap,clone,split
 
 # finishing
-export USE_FILL = 1
+# No metal fill at the top. The stock fill reads the partitions through
+# the routing abstract, which leaves their Metal5 open, and put 45,343
+# Metal5 fill shapes inside u_ant0 alone, onto the partition's own wiring
+# (sign-off LVS, R09). Fill of the top's own area is left to the chip's
+# assembly, whose fill sees the whole GDS.
+export USE_FILL = 0
