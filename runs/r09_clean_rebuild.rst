@@ -63,8 +63,61 @@ detailed route, and left 36 such shorts on five nets.
    8 Short  net:near_cfg_window_post\[14\] net:VSS  TopMetal1
    2 Short  obstruction: net:ant_cir_index\[22\]    Metal5
 
-The routed ECO stage now routes those nets again from fresh guides
-(``flow/eco.tcl``).
+The routed ECO stage now routes the nets that the router's report names
+again from fresh guides (``flow/eco.tcl``). Run on R09's routed database,
+its first pass took the five nets to three violations and its second left
+four, on two nets over ``u_ant0``. The netlist did not change, so the
+gate-level, scan and trace runs on the first GDS stand.
+
+The first sign-off run then found the top's metal fill over the
+partitions. The fill reads each partition through the routing abstract,
+whose Metal5 is open, and drew 45,343 Metal5 shapes inside ``u_ant0``
+alone onto the partition's wiring; LVS read 107,746 faults at the
+partitions' edges. The top now has no metal fill, and the second run reads
+the same timing without it.
+
+.. code-block:: text
+
+   FAIL  lvs   fail macro/ce_antenna: 107746 faults at the macro's edge:
+               a wire touches its inner Metal5 at (998.38, 886.20) ...   (with fill)
+   OPEN  slack fail setup/func/slow_1p08V_125C: -2.9768 ns, u_interp/in_count[4]
+               to u_interp/selected[123]; 338 of 11866 endpoints miss
+         fail hold/func/fast_1p32V_m40C: -0.14392 ns, 26 of 11854 endpoints miss
+   FAIL  electrical  98 pins over the slew limit, worst 4.301 ns; 39 over capacitance
+   FAIL  routing     2 shorts on TopMetal1 at (978.76, 1098.00) and (972.92, 1050.00) um
+   PASS  power, ir   0.37% on VDD, 0.30% on VSS; 94.1 mW in all
+
+The top met -0.023 ns after placement and -0.025 ns after its tree on
+estimated parasitics, so the 2.98 ns are the routed long nets that the
+skipped global-route repairs and the absent routed ECO round would have
+buffered: 98 slew misses, the worst 4.3 ns at an interpolator clock
+gate's enable, and 916 fF on the Gold sequence registers that feed the
+north partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - After the tree
+     - Routed, sign-off
+   * - Setup slack, slow corner
+     - -0.025 ns
+     - -2.977 ns, 338 endpoints
+   * - Hold slack, fast corner
+     - met
+     - -0.144 ns, 26 endpoints
+   * - Routing violations
+     -
+     - 4 on TopMetal1 (36 before the ECO stage)
+
+Unchecked
+---------
+
+Sign-off's DRC of the top had not finished when this record was written,
+and its result is not part of these figures. The stricter antenna reading
+of the top finds 1,056 shapes, the worst at a cumulative ratio of 1,622 on
+partition gates that the north buses drive, since a partition input has no
+diode inside and its abstract carries no antenna values.
 
 sky130 reference
 ----------------

@@ -154,3 +154,51 @@ Routed figures are sign-off's, on its own extraction.
      - +0.072
      - DRC clean
      - 60.1%, 229,910 um2 of cells
+   * - R07l
+     - ``shuksan_ce``
+     - detailed route, stalled
+     - +0.001 at the tree
+     -
+     - met
+     - 635 violations over the upper table
+     - 2,714.40 x 1,958.04 um
+   * - R07m
+     - ``shuksan_ce``
+     - tree, rows over the table cut before placement
+     - -2.024 at the tree
+     -
+     - met
+     - not run
+     - 2,714.40 x 1,958.04 um
+   * - R07n
+     - ``shuksan_ce``
+     - global route, two TopMetal1 tracks over the tables
+     - +0.001 at the tree
+     -
+     - met
+     - 394 overflow
+     - 2,714.40 x 1,958.04 um
+   * - R07o
+     - ``shuksan_ce``
+     - detailed placement, cut after global placement or not
+     - -1.04 either way
+     -
+     - not judged
+     - not run
+     - 2,714.40 x 1,958.04 um
+   * - R09
+     - ``ce_antenna``
+     - routed from a clean checkout, sign-off 28 of 29
+     - -0.062
+     - -0.113
+     - +0.038
+     - DRC clean
+     - 60.0%, 228,497 um2 of cells
+   * - R09
+     - ``shuksan_ce``
+     - routed from a clean checkout, no routed ECO round, no fill
+     - -2.977
+     - -122.9
+     - -0.144
+     - 4 TopMetal1 violations
+     - 64.6% of the die less the partitions
