@@ -110,14 +110,28 @@ north partitions.
      -
      - 4 on TopMetal1 (36 before the ECO stage)
 
+Top DRC
+-------
+
+Sign-off's DRC of the top, run alone on the same GDS after this record was
+first written, found one fault, a TopMetal1 space at the shorts above. It
+reads the partitions and the SRAMs as black boxes and does not check
+density, which matters at a top without fill.
+
+.. code-block:: text
+
+   FAIL  drc   3 of 4 items passed, 2798 s
+         fail rule/TM1.b: 1 of '5.22. TM1.b: Min. TopMetal1 space or notch: 1.64 um.'
+              at (974.06, 1053.57) in shuksan_ce
+         note: density was not checked
+
 Unchecked
 ---------
 
-Sign-off's DRC of the top had not finished when this record was written,
-and its result is not part of these figures. The stricter antenna reading
-of the top finds 1,056 shapes, the worst at a cumulative ratio of 1,622 on
-partition gates that the north buses drive, since a partition input has no
-diode inside and its abstract carries no antenna values.
+The stricter antenna reading of the top finds 1,056 shapes, the worst at a
+cumulative ratio of 1,622 on partition gates that the north buses drive,
+since a partition input has no diode inside and its abstract carries no
+antenna values.
 
 sky130 reference
 ----------------
