@@ -202,3 +202,19 @@ Routed figures are sign-off's, on its own extraction.
      - -0.144
      - 4 TopMetal1 violations
      - 64.6% of the die less the partitions
+   * - R10b
+     - ``shuksan_ce``
+     - global route from R09's tree, the stage's repairs on
+     - -4.158 at global route
+     - -170.7
+     - -0.004 at global route
+     - overflow left to the detailed router
+     - legalization moved cells up to 439 um
+   * - R10c
+     - ``shuksan_ce``
+     - as R10b with a second round of repairs, detailed route stopped
+     - -4.913 at global route
+     - -56.1
+     - +0.043 at global route
+     - 1,662 cells over capacity; 11,767 violations after five iterations
+     - legalization moved cells up to 460 um
