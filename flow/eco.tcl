@@ -17,8 +17,9 @@ set ::env(SETUP_MOVE_SEQUENCE) $::env(ECO_SETUP_MOVES)
 
 # The extraction here uses the nominal rules, while sign-off times the slow
 # corner on rules about 11% higher, and each route moves wires again. Setup,
-# slew and capacitance are therefore repaired with margins.
-set ::env(SETUP_SLACK_MARGIN) 0.2
+# slew and capacitance are therefore repaired with margins, the setup
+# margin given by each block (ECO_SETUP_MARGIN).
+set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
 set ::env(SLEW_MARGIN) 30
 set ::env(CAP_MARGIN) 30
 

@@ -6,8 +6,9 @@ misses, because the top skips the global-route stage's repairs and has no
 routed ECO round. R10 ran that stage again from R09's clock tree database,
 with the repairs turned on, to see whether they close the gap before
 detailed routing. They do not, and the trials found the reason in the
-placement. None of R10's changes is in the flow, and the top in the
-repository is still built as in R09.
+placement. None of R10's changes is in the flow, and both levels in the
+repository are still built as in R09. A trial on the partition's ECO
+margin is recorded at the end.
 
 Legalization out of the table band
 ----------------------------------
@@ -113,9 +114,49 @@ room there, which only a new placement can give: a partial placement
 blockage or a lower density over the band, or a wider band. That means
 placing the top again, and was not done in R10.
 
+Partition setup margin
+----------------------
+
+R09's partition missed setup by 0.062 ns at sign-off, while its routed ECO
+read the same path at +0.22 ns before the first round and +0.21 ns after
+the third, above the ECO's setup margin of 0.2 ns, so no round repaired
+it. The ECO's worst slack, on its nominal extraction, stood 0.27 ns above
+sign-off's. The margin is now a setting of each block
+(``ECO_SETUP_MARGIN``), still 0.2 ns in both. R10p routed the partition
+again from R09's global route, seven threads, with a margin of 0.35 ns.
+
+.. code-block:: text
+
+   R10p  ECO rounds 1 to 3: worst slack max 0.22, 0.26, 0.30
+         PASS  slack        57 of 57 items passed
+         FAIL  electrical   slew/func/slow_1p08V_125C: 2 pins over;
+               worst u_fft/write_data[18]$_DFF_P_/D 2.539 ns (at most 2.507)
+         figures: setup_slack_ns=0.13501 hold_slack_ns=0.060249
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R09, margin 0.2 ns
+     - R10p, margin 0.35 ns
+   * - Setup slack, slow corner
+     - -0.062 ns, 3 endpoints
+     - +0.135 ns
+   * - Hold slack, fast corner
+     - +0.038 ns
+     - +0.060 ns
+   * - Slew at the slow corner
+     - met
+     - 2 pins over by 0.032 ns
+
+R10p ran sign-off's slack, electrical and clocks checks only. The larger
+margin is not in the flow, since a new partition changes the views and the
+GDS that R09's top was built on, and the top is not rebuilt in R10.
+
 Unchecked
 ---------
 
-R10 has no routed, extracted or sign-off figure. The global-route figures
-above are the stage's own estimate, which read R09's tree at -5.767 ns
-where sign-off read the routed top at -2.977 ns.
+The top's trials have no routed, extracted or sign-off figure. Their
+figures are the global-route stage's own estimate, which read R09's tree
+at -5.767 ns where sign-off read the routed top at -2.977 ns. R10p ran
+none of sign-off's other checks, nor the project's own scripts.

@@ -218,3 +218,11 @@ Routed figures are sign-off's, on its own extraction.
      - +0.043 at global route
      - 1,662 cells over capacity; 11,767 violations after five iterations
      - legalization moved cells up to 460 um
+   * - R10p
+     - ``ce_antenna``
+     - ECO again from R09's global route, setup margin 0.35 ns
+     - +0.135
+     - 0.0
+     - +0.060
+     - 2 slew pins over
+     - not measured

@@ -83,6 +83,7 @@ export ECO_ROUNDS = 3
 # buffer mends. A holding of every net to 0.9 ns of slew crashed repair
 # (ODB-1200), so the ECO may buffer here instead.
 export ECO_SETUP_MOVES = unbuffer,sizeup,swap,buffer,clone,split
+export ECO_SETUP_MARGIN = 0.2
 
 # finishing
 export USE_FILL = 1

@@ -118,6 +118,7 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW)/eco.tcl
 export ECO_ROUNDS = 0
 # rebuffering stays off, as in the rest of the flow
 export ECO_SETUP_MOVES = unbuffer,sizeup,swap,clone,split
+export ECO_SETUP_MARGIN = 0.2
 
 # finishing
 # No metal fill at the top. The stock fill reads the partitions through
