@@ -139,17 +139,27 @@ again from R09's global route, seven threads, with a margin of 0.35 ns.
    * - Figure
      - R09, margin 0.2 ns
      - R10p, margin 0.35 ns
+     - R10q, margin 0.35 ns, four rounds
    * - Setup slack, slow corner
      - -0.062 ns, 3 endpoints
      - +0.135 ns
+     - +0.047 ns
    * - Hold slack, fast corner
      - +0.038 ns
      - +0.060 ns
-   * - Slew at the slow corner
+     - +0.060 ns
+   * - Slew, slow corner
      - met
      - 2 pins over by 0.032 ns
+     - met
+   * - Capacitance, slow corner
+     - met
+     - met
+     - ``output2043/X`` at 301.3 fF against 300
 
-R10p ran sign-off's slack, electrical and clocks checks only. The larger
+R10q ran the ECO a fourth round, eight threads, and traded the slew misses
+for one capacitance miss on an output port's buffer. R10p and R10q ran
+sign-off's slack, electrical and clocks checks only. The larger
 margin is not in the flow, since a new partition changes the views and the
 GDS that R09's top was built on, and the top is not rebuilt in R10.
 
@@ -158,5 +168,5 @@ Unchecked
 
 The top's trials have no routed, extracted or sign-off figure. Their
 figures are the global-route stage's own estimate, which read R09's tree
-at -5.767 ns where sign-off read the routed top at -2.977 ns. R10p ran
-none of sign-off's other checks, nor the project's own scripts.
+at -5.767 ns where sign-off read the routed top at -2.977 ns. R10p and
+R10q ran none of sign-off's other checks, nor the project's own scripts.

@@ -226,3 +226,11 @@ Routed figures are sign-off's, on its own extraction.
      - +0.060
      - 2 slew pins over
      - not measured
+   * - R10q
+     - ``ce_antenna``
+     - as R10p with a fourth ECO round
+     - +0.047
+     - 0.0
+     - +0.060
+     - one output buffer at 301.3 fF against 300
+     - not measured
