@@ -30,8 +30,8 @@ repair by up to 439 um.
 
 The repair itself took setup from -5.767 to -0.753 ns on global-route
 parasitics by sizing alone. The legalization after it then undid the
-result. In R10c, 394 cells moved by more than 100 um, and all of them came from the
-east end of the band between the two coefficient tables, x 2,400 to
+result. In R10c, 394 cells moved by more than 100 um, and all of them
+came from the east end of the band between the two coefficient tables, x 2,400 to
 2,800 um and y 100 to 400 um. A count of cell area against row area in
 40 um bins of R09's tree database puts that end of the band at 92% to
 105% of its rows, against 60% to 80% in the rest of the strip. The tables'
@@ -100,9 +100,10 @@ R10f, 6% in R10g). In R10e and R10g the first global route then needed a
 second set of 50 extra iterations, and in R10f the repairs still moved
 cells by over 400 um. The three trials were stopped there.
 
-R10c's last incremental route left 1,662 routing cells over capacity, in
-the band. Its detailed route, eight threads, had 11,767 violations after
-five iterations and 50 minutes, where R09's had 775 after four.
+R10c's last incremental route left 1,662 routing cells over capacity, nearly
+all in the band. Its detailed route, eight threads, had 11,767
+violations after five iterations and about 95 minutes, where R09's had 775
+after four, and was stopped.
 
 Cause and next step
 -------------------
