@@ -111,6 +111,65 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
 }
 
+# The last round's route moves wires again, and in trials it left a pin or
+# two up to 2% over the slew or capacitance limit at sign-off (R10). A
+# block may repair slew and capacitance once more on the final route
+# (ECO_FINAL_REPAIR). Only the cells that this repair adds or resizes move,
+# and only their nets are routed again.
+if {[info exists ::env(ECO_FINAL_REPAIR)] && $::env(ECO_FINAL_REPAIR) && $::env(ECO_ROUNDS) > 0} {
+  extract_parasitics -ext_model_file $rules
+  write_spef $::env(RESULTS_DIR)/5_2_eco.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco.spef
+  }
+  utl::info FLW 824 "final electrical repair"
+
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  repair_design_helper
+
+  set changed {}
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  utl::info FLW 825 "[llength $changed] cells added or resized"
+  if {[llength $changed]} {
+    detailed_placement
+  }
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
+      }
+    }
+  }
+  foreach net [lsort -unique $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  global_connect
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+}
+
 # Nets that the detailed router left with violations are routed again from
 # fresh guides. On the top it kept 18 shorts between TopMetal1 wires and
 # the partitions' supply straps through its last 40 iterations (R09).
@@ -135,6 +194,13 @@ proc violating_nets {report} {
   return [lsort -unique $nets]
 }
 
+# A block may end the router's iterations early (DETAILED_ROUTE_END_ITERATION),
+# as in its detailed routing stage.
+set route_args {}
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+  set route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+}
+
 set report $::env(REPORTS_DIR)/5_route_drc.rpt
 for {set pass 1} {$pass <= 2} {incr pass} {
   set nets [violating_nets $report]
@@ -148,7 +214,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     }
   }
   global_route -end_incremental -allow_congestion
-  detailed_route -output_drc $report -verbose 1
+  detailed_route -output_drc $report -verbose 1 {*}$route_args
 }
 
 # The routed database is written next, without a further extraction, which

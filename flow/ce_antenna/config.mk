@@ -83,7 +83,11 @@ export ECO_ROUNDS = 3
 # buffer mends. A holding of every net to 0.9 ns of slew crashed repair
 # (ODB-1200), so the ECO may buffer here instead.
 export ECO_SETUP_MOVES = unbuffer,sizeup,swap,buffer,clone,split
-export ECO_SETUP_MARGIN = 0.2
+# The ECO's nominal extraction read R09's missing path at +0.21 ns, where
+# sign-off read -0.062 ns, so a margin of 0.2 ns never repaired it. At
+# 0.35 ns sign-off read +0.135 ns (R10p).
+export ECO_SETUP_MARGIN = 0.35
+export ECO_FINAL_REPAIR = 1
 
 # finishing
 export USE_FILL = 1
