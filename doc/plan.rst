@@ -664,8 +664,11 @@ the top's floorplan instead. The global router takes a block's own Metal5
 obstruction to close TopMetal1 above it as well. With the plain abstract it
 saw no TopMetal1 over any partition, put the north partitions' buses on
 Metal2 and Metal4 across the south ones, and overflowed by 12,252 or more
-(R06). The hand-off keeps the plain abstract. TopMetal1 has three tracks in
-each global-routing cell of 7.2 um, and the top holds none of them back.
+(R06). The hand-off keeps the plain abstract. TopMetal1's wires are
+1.64 um wide at 1.64 um spacing, so the top lays its TopMetal1 tracks
+3.28 um apart, against the technology LEF's pitch of 2.28 um. Each
+global-routing cell of 7.2 um then holds two tracks, and the top holds
+neither of them back (R11).
 
 Clocking and test
 -----------------
@@ -922,9 +925,17 @@ Top-level size
 The top's die follows from the partitions (``flow/shuksan_ce/size.tcl``).
 The core is two partition dies and the vertical channel wide. Its height is
 the strip, two partition dies and the horizontal channel. The strip is 330 um
-high unless the top's own cells, at 53%, and the two tables need more over
-the core's width, and it is rounded up to whole rows. The same margin as in
-the partition surrounds the core.
+high unless the top's own cells, at a starting utilization of 45%
+(``STRIP_UTILIZATION``), and the two tables need more over the core's width,
+and it is rounded up to whole rows. The same margin as in the partition
+surrounds the core.
+
+The strip's starting utilization is lower than the partition's because the
+count at synthesis leaves out the scan flops' larger cells, the tables'
+keep-outs and the rows cut above the upper table. Sized at 53%, the strip's
+rows were 69% full at global placement, and the band between the
+coefficient tables filled to over 100% once the tree and its repairs were
+in (R10). At 45% they are 59% full (R11).
 
 .. list-table::
    :header-rows: 1
@@ -941,15 +952,15 @@ the partition surrounds the core.
    * - Table area, two tables of 784.48 by 118.78 um
      - 186,361 um2
      - macro view
-   * - Strip, (634,184 / 0.53 + 186,361) / 2,694.24 rounded up
-     - 514.08 um
-     - R07
-   * - Core height, 514.08 + 2 x 680.40 + 60.48 um
-     - 1,935.36 um
-     - R07
+   * - Strip, (634,184 / 0.45 + 186,361) / 2,694.24 rounded up
+     - 593.46 um
+     - R11
+   * - Core height, 593.46 + 2 x 680.40 + 60.48 um
+     - 2,014.74 um
+     - R11
    * - Die
-     - 2,714.40 by 1,958.04 um, 1.39:1
-     - R07
+     - 2,714.40 by 2,037.42 um, 1.33:1
+     - R11
 
 The strip exceeds the planned 330 um, and the die falls short of about
 1.6:1, because the top's own logic is larger than planned. The strip's

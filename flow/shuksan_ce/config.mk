@@ -41,6 +41,12 @@ export CORE_MARGIN_UM = 10
 export CHANNEL_X_UM = 30
 export CHANNEL_Y_UM = 60
 export STRIP_UM = 330
+# The strip's rows were 69% full at global placement when it was sized at
+# 53%, since scan flops, the tables' keep-outs and the cut rows take room
+# that the count at synthesis leaves out. The band between the coefficient
+# tables then filled to 92-105% after the tree, and every repair there moved
+# cells 300 to 480 um away (R10). At 45% the rows start near 60%.
+export STRIP_UTILIZATION = 0.45
 export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = $(FLOW)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW)/shuksan_ce/floorplan.tcl
@@ -50,7 +56,7 @@ export MACRO_KEEPOUT_UM = 5
 export ESTIMATOR_PATTERN = u_dse/*
 # about 70% of the region for the estimator's 173,000 um2 of cells (R05)
 export ESTIMATOR_REGION_UM = 480
-export MAKE_TRACKS = $(FLOW)/make_tracks.tcl
+export MAKE_TRACKS = $(FLOW)/shuksan_ce/make_tracks.tcl
 export TAPCELL_TCL = $(FLOW)/cut_rows.tcl
 export PDN_TCL = $(FLOW)/shuksan_ce/pdn.tcl
 export POST_PDN_TCL = $(FLOW)/shuksan_ce/pdn_done.tcl
@@ -93,16 +99,19 @@ export POST_CTS_PLACEMENT_ARGS = -max_displacement {1500 300}
 # global routing reads them again.
 export FASTROUTE_TCL = $(FLOW)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW)/shuksan_ce/pre_global_route.tcl
-# TopMetal1 has three tracks to a global-routing cell, so any share held
-# back costs a whole track, and the north partitions' buses need all three
-# over the south partitions.
+# TopMetal1 has two tracks to a global-routing cell (make_tracks.tcl), so
+# any share held back costs a whole track, and the north partitions' buses
+# need both over the south partitions.
 export ROUTING_ADJUSTMENTS = Metal2 0.4 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0
 export SKIP_REPORT_METRICS = 1
-# The first global route ends without overflow (R07), but the incremental
-# routes after the stage's own repairs have no iterations and stopped on a
-# few overflowing cells (GRT-0232), with or without -allow_congestion. The
-# repairs are left to the routed ECO, which routes globally afresh.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The stage repairs on global-route parasitics, in two rounds, since the
+# tree's repair sized for estimated wires and the routed top without these
+# repairs missed setup by 2.977 ns (R09). Its incremental routes leave
+# overflow to the detailed router (pre_global_route.tcl).
+export SKIP_INCREMENTAL_REPAIR = 0
+export POST_GLOBAL_ROUTE_TCL = $(FLOW)/shuksan_ce/post_global_route.tcl
+export CLOCK_DRIVER_SPAN_UM = 1000
+export CLOCK_DRIVER_CELL = sg13g2_buf_16
 # The first route leaves two overflowing cells at partition pins (R07k),
 # which the detailed router takes (see pre_global_route.tcl).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose -allow_congestion
@@ -112,6 +121,10 @@ export ECO_GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -verbose
 # router told to leave overflow to the detailed router.
 export SKIP_ANTENNA_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL = $(FLOW)/shuksan_ce/allow_congestion.tcl
+# Each of R09's four detailed routes stalled at 18 to 36 violations from
+# about its 20th iteration on, and the rest took over half of its time.
+# The routed ECO routes the nets that are left again.
+export DETAILED_ROUTE_END_ITERATION = 20
 export POST_DETAIL_ROUTE_TCL = $(FLOW)/eco.tcl
 # No routed ECO round at the top: a round routes the whole top again, about
 # an hour, and the top meets setup after its tree (R07e).

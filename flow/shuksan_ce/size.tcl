@@ -1,8 +1,8 @@
 # The die follows from the partitions: two columns of two with a channel
 # between them, above a strip along the south edge for the top's own logic.
 # The strip is 330 um unless the top's cells need more at the starting
-# utilization of 53%. Cells are counted after the ABC buffers are removed,
-# as the floorplan stage removes them next.
+# utilization STRIP_UTILIZATION. Cells are counted after the ABC buffers are
+# removed, as the floorplan stage removes them next.
 remove_buffers
 
 set block [ord::get_db_block]
@@ -27,7 +27,7 @@ set site 0.48
 set channel_x [expr {$site * ceil($::env(CHANNEL_X_UM) / $site)}]
 set channel_y [expr {$row * ceil($::env(CHANNEL_Y_UM) / $row)}]
 set core_width [expr {2 * $partition_width + $channel_x}]
-set needed [expr {($cell_area / 0.53 + $macro_area) / $core_width}]
+set needed [expr {($cell_area / $::env(STRIP_UTILIZATION) + $macro_area) / $core_width}]
 set strip [expr {$row * ceil(max($::env(STRIP_UM), $needed) / $row)}]
 set core_height [expr {$strip + 2 * $partition_height + $channel_y}]
 if {$needed > $::env(STRIP_UM)} {

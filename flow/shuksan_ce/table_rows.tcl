@@ -1,11 +1,11 @@
 # No rows over the upper coefficient table's columns between the table and
-# the partitions, once global placement is done. Cells placed there joined
-# logic south of the table across it, where the global router counted
-# tracks that the macro's supply pins and TopMetal1's wide wires take, and
-# the detailed router stalled at about 650 shorts and spacing faults over
-# the table (R07l). Detailed placement moves those cells to the nearest
-# rows. The rows stay through global placement, which spread the
-# interpolator no less without them (R07m).
+# the partitions. Cells placed there joined logic south of the table across
+# it, where the global router counted tracks that the macro's supply pins
+# and TopMetal1's wide wires take, and the detailed router stalled at about
+# 650 shorts and spacing faults over the table (R07l). The rows go before
+# global placement. Cut after it, they sent their 356 cells into the
+# band's top rows at detailed placement, up to 129% of the rows' area
+# (R10).
 set block [ord::get_db_block]
 set table ""
 foreach inst [$block getInsts] {
