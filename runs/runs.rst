@@ -234,3 +234,38 @@ Routed figures are sign-off's, on its own extraction.
      - +0.060
      - one output buffer at 301.3 fF against 300
      - not measured
+   * - R11a
+     - ``shuksan_ce``
+     - strip sized at 45%, the global-route stage's repairs in two rounds,
+       detailed route stopped
+     - -0.094 at global route
+     - -0.4
+     - +0.080 at global route
+     - no overflow; 3,040 TopMetal1 violations after nine iterations
+     - 58.8% at global placement; legalization moved cells up to 45 um
+   * - R11b
+     - ``shuksan_ce``
+     - global route from R11a's tree with TopMetal1 tracks 3.28 um apart
+     - -0.157 at global route
+     - -1.2
+     - +0.001 at global route
+     - no overflow
+     - not measured
+   * - R11p
+     - ``ce_antenna``
+     - ECO again from R09's global route, setup margin 0.35 ns, final
+       electrical repair
+     - +0.161
+     - 0.0
+     - +0.056
+     - DRC clean; SIGNOFF PASS
+     - 60.0%, 228,812 um2 of cells
+   * - R11
+     - ``shuksan_ce``
+     - routed with GDS; strip sized at 45%, the global-route stage's
+       repairs, TopMetal1 tracks 3.28 um apart
+     - -1.158
+     - -24.6
+     - -0.035
+     - 4 TopMetal1 faults in sign-off's routing check, 3 in its DRC
+     - 57.2% of the die less the partitions

@@ -1,16 +1,31 @@
 name,figure,value
 ce_antenna,bench_latency_cycles,7418
 ce_antenna,bench_symbol_cycles,12500
-ce_antenna,cell_area_um2,229910
+ce_antenna,cell_area_um2,228812
 ce_antenna,core_area_um2,862823
 ce_antenna,die_area_um2,906293
 ce_antenna,excepted_endpoints,530
 ce_antenna,exceptions,12
-ce_antenna,hold_slack_ns,0.071786
+ce_antenna,hold_slack_ns,0.056464
 ce_antenna,max_delays_ns,7
 ce_antenna,period_ns,7.142
-ce_antenna,power_mw,14.9875
-ce_antenna,setup_slack_ns,0.032003
+ce_antenna,power_mw,15.1562
+ce_antenna,setup_slack_ns,0.161374
 ce_antenna,synth_cells,13640
 ce_antenna,timed_endpoints,8443
-ce_antenna,wire_length_um,764140
+ce_antenna,wire_length_um,763414
+shuksan_ce,bench_latency_cycles,7418
+shuksan_ce,bench_symbol_cycles,12500
+shuksan_ce,cell_area_um2,903428
+shuksan_ce,core_area_um2,5.42819e+06
+shuksan_ce,die_area_um2,5.53037e+06
+shuksan_ce,excepted_endpoints,4378
+shuksan_ce,exceptions,30
+shuksan_ce,hold_slack_ns,-0.034975
+shuksan_ce,max_delays_ns,7
+shuksan_ce,period_ns,7.142
+shuksan_ce,power_mw,94.4956
+shuksan_ce,setup_slack_ns,-1.15821
+shuksan_ce,synth_cells,50667
+shuksan_ce,timed_endpoints,38792
+shuksan_ce,wire_length_um,3.88249e+06
