@@ -1045,8 +1045,8 @@ RTL freeze
 ----------
 
 The RTL is frozen at the state of commit ``5aab749``, the last to change
-``rtl/``. The partition passed its whole sign-off on it (R08), and both
-levels are built from it to GDS by ``make`` (R09). A later change to the RTL
+``rtl/``. The partition passed its whole sign-off on it (R08, R11p), and
+both levels are built from it to GDS by ``make`` (R09, R11). A later change to the RTL
 needs a reason from a report, a review or a failing test, and the run that
 gave it.
 
@@ -1061,12 +1061,12 @@ gave it.
      - die 1,332.00 by 680.40 um, core 1,311.84 by 657.72 um
      - 60.0% of the core for cells and macros, 42.4% of the core less the
        macros and their halos for cells
-     - R09, routed
+     - R11p, routed
    * - ``shuksan_ce``
-     - die 2,714.40 by 1,958.04 um, core 2,694.24 by 1,935.36 um
-     - 61.0% of the die less the partitions, the tables and their halos for
-       the top's own cells, 64.6% with the tables
-     - R09, routed
+     - die 2,714.40 by 2,037.42 um, core 2,694.24 by 2,014.74 um
+     - 53.1% of the die less the partitions, the tables and their halos for
+       the top's own cells, 57.2% with the tables
+     - R11, routed
 
 The utilization figures come from ``tests/utilization/utilization.tcl``. The
 top's free area includes the channels, which hold no rows.
