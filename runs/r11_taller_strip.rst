@@ -138,8 +138,10 @@ interpolator's paths from ``sum_rows`` to ``rounded``. Those registers are
 spread over 1,000 um or more of the strip in both runs, and which of their
 adder paths gets the long wires changes from one placement to the next.
 The global-route stage's repairs took setup from -1.101 to -1.092 ns on
-that path and met hold with 271 buffers. No legalization moved a cell
-further than 50.6 um, and the route ended without overflow.
+that path and met hold with 271 buffers. No legalization in that stage
+moved a cell further than 50.6 um, and the route ended without overflow.
+Detailed placement still moved one cell by 682.9 um, as R09's did by
+698.0 um, which was not traced.
 
 .. code-block:: text
 
