@@ -140,8 +140,11 @@ adder paths gets the long wires changes from one placement to the next.
 The global-route stage's repairs took setup from -1.101 to -1.092 ns on
 that path and met hold with 271 buffers. No legalization in that stage
 moved a cell further than 50.6 um, and the route ended without overflow.
-Detailed placement still moved one cell by 682.9 um, as R09's did by
-698.0 um, which was not traced.
+Detailed placement still moved 48 cells by more than 100 um, up to
+682.9 um (R09: 698.0 um). They are ``buf_8`` wire buffers that the repair
+after global placement put on the north buses over the partitions, where
+there are no rows, and legalization took them down into the strip. Several
+of them are among sign-off's slew misses.
 
 .. code-block:: text
 
@@ -242,5 +245,6 @@ from -0.141 ns in R11a to -2.023 ns in R11 with small changes to the
 inputs. The routing faults need the top's TopMetal1 straps to leave the
 partitions' free columns open at the strip's edge, for instance by lining
 them up with the partitions' own straps or ending them further from the
-partitions. Neither was tried in R11. The sky130 reference was not built
+partitions. The north buses need their repeaters where the rows are, or
+none from that repair. Neither was tried in R11. The sky130 reference was not built
 again, since its RTL and flow did not change.
