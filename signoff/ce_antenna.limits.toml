@@ -35,3 +35,9 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "macro_area_um2"
 min = 288000
+
+# outline at RTL freeze: the cells and three macros at the 53% starting
+# utilization, die 1,332.00 x 680.40 um; a reshaped rectangle keeps the area
+[[goal]]
+figure = "die_area_um2"
+max = 910000

@@ -88,3 +88,9 @@ max = 12500
 [[goal]]
 figure = "bench_latency_cycles"
 max = 14500
+
+# outline at RTL freeze: four partitions, channels and the south strip,
+# die 2,714.40 x 2,037.42 um; the 1.6:1 rectangle keeps this area or less
+[[goal]]
+figure = "die_area_um2"
+max = 5531000
