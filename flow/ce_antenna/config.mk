@@ -2,6 +2,7 @@ export DESIGN_NAME = ce_antenna
 export PLATFORM = ihp-sg13g2
 include $(BUILD)/ihp/setup.mk
 FLOW = $(PROJECT)/flow
+include $(FLOW)/outline.mk
 
 # libraries: slow for mapping, slow and fast for repair, SRAM views in both
 export ADDITIONAL_LEFS = $(filter %2P_256x32_c2_bm_bist.lef,$(IHP_SRAM_LEFS))
@@ -31,6 +32,9 @@ export SYNTH_CANONICALIZE_TCL = $(FLOW)/ce_antenna/keep_registers.tcl
 export PRE_FLOORPLAN_TCL = $(FLOW)/ce_antenna/size.tcl
 export CORE_MARGIN_UM = 10
 export CORE_UTILIZATION_TARGET = 0.53
+# A partition 2.3 times as wide as it is high gives the top about 1.6:1
+# with 30 um channels (doc/plan.rst, Sizes and margins).
+export PARTITION_ASPECT = 2.3
 export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = $(FLOW)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW)/ce_antenna/floorplan.tcl

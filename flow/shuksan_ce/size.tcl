@@ -1,4 +1,4 @@
-# The die follows from the partitions: two columns of two with a channel
+# The die follows from the partitions: two columns of two with channels
 # between them, above a strip along the south edge for the top's own logic.
 # The strip is 330 um unless the top's cells need more at the starting
 # utilization STRIP_UTILIZATION. Cells are counted after the ABC buffers are
@@ -24,8 +24,20 @@ foreach inst [$block getInsts] {
 
 set row 3.78
 set site 0.48
-set channel_x [expr {$site * ceil($::env(CHANNEL_X_UM) / $site)}]
-set channel_y [expr {$row * ceil($::env(CHANNEL_Y_UM) / $row)}]
+
+# Both channels are at most CHANNEL_UM wide. The vertical one is whole
+# sites and the horizontal one whole Metal3 tracks of 0.42 um. The
+# partition's width is chosen so that the die and the vertical channel span
+# whole strap spacings (flow/ce_antenna/size.tcl), which lines up the
+# TopMetal1 straps of all four partitions and of the top.
+set channel_x [expr {$site * floor($::env(CHANNEL_UM) / $site)}]
+set channel_y [expr {0.42 * floor($::env(CHANNEL_UM) / 0.42)}]
+set spacing [expr {$::env(STRAP_PITCH_UM) / 2.0}]
+set spans [expr {($partition_width + $channel_x) / $spacing}]
+if {abs($spans - round($spans)) > 1e-6} {
+  utl::error FLW 826 [format "partition %.2f um and channel %.2f um span %.3f strap spacings" \
+    $partition_width $channel_x $spans]
+}
 set core_width [expr {2 * $partition_width + $channel_x}]
 set needed [expr {($cell_area / $::env(STRIP_UTILIZATION) + $macro_area) / $core_width}]
 set strip [expr {$row * ceil(max($::env(STRIP_UM), $needed) / $row)}]

@@ -23,13 +23,15 @@ proc check {condition message {key ""}} {
 }
 
 proc setting {block name} {
-  set channel [open $::project/flow/$block/config.mk]
-  set text [read $channel]
-  close $channel
-  if {![regexp -line "^export $name = (.*)$" $text -> value]} {
-    error "flow/$block/config.mk sets no $name"
+  foreach file [list flow/$block/config.mk flow/outline.mk] {
+    set channel [open $::project/$file]
+    set text [read $channel]
+    close $channel
+    if {[regexp -line "^export $name = (.*)$" $text -> value]} {
+      return [string trim $value]
+    }
   }
-  return [string trim $value]
+  error "flow/$block/config.mk sets no $name"
 }
 
 proc um {value} {
@@ -241,7 +243,7 @@ puts "top $top_odb"
 lassign [box [$block getCoreArea]] core_lx core_ly core_ux core_uy
 lassign [box [$block getDieArea]] die_lx die_ly die_ux die_uy
 set ratio [expr {($die_ux - $die_lx) / ($die_uy - $die_ly)}]
-check [expr {$ratio >= 1.4 && $ratio <= 1.8}] [format "die %.0f x %.0f um is about 1.6:1 (%.2f)" [expr {$die_ux - $die_lx}] [expr {$die_uy - $die_ly}] $ratio] floorplan-die-aspect
+check [expr {$ratio >= 1.5 && $ratio <= 1.7}] [format "die %.2f x %.2f um is about 1.6:1 (%.3f)" [expr {$die_ux - $die_lx}] [expr {$die_uy - $die_ly}] $ratio] floorplan-die-aspect
 
 foreach {name orient} {u_ant0 R0 u_ant1 R0 u_ant2 MY u_ant3 MY} {
   set inst [macro $block $name]
@@ -255,10 +257,8 @@ lassign $place(u_ant3) a3_lx a3_ly a3_ux a3_uy
 check [expr {$a0_uy < $a1_ly && $a3_uy < $a2_ly && $a0_ux < $a3_lx && $a1_ux < $a2_lx}] "u_ant0 south-west, u_ant1 north-west, u_ant2 north-east, u_ant3 south-east"
 set vertical [list [expr {$a3_lx - $a0_ux}] [expr {$a2_lx - $a1_ux}]]
 set horizontal [list [expr {$a1_ly - $a0_uy}] [expr {$a2_ly - $a3_uy}]]
-set channel_x [setting shuksan_ce CHANNEL_X_UM]
-set channel_y [setting shuksan_ce CHANNEL_Y_UM]
-check [expr {[tcl::mathfunc::min {*}$vertical] >= $channel_x && [tcl::mathfunc::max {*}$vertical] < $channel_x + 0.48}] "the vertical channel is $channel_x um ([lmap c $vertical {format %.2f $c}])"
-check [expr {[tcl::mathfunc::min {*}$horizontal] >= $channel_y && [tcl::mathfunc::max {*}$horizontal] < $channel_y + 3.78}] "the horizontal channel is $channel_y um ([lmap c $horizontal {format %.2f $c}])"
+check [expr {[tcl::mathfunc::max {*}$vertical] <= 30.0 && [tcl::mathfunc::min {*}$vertical] > 20.0}] "the vertical channel is at most 30 um ([lmap c $vertical {format %.2f $c}])"
+check [expr {[tcl::mathfunc::max {*}$horizontal] <= 30.0 && [tcl::mathfunc::min {*}$horizontal] > 20.0}] "the horizontal channel is at most 30 um ([lmap c $horizontal {format %.2f $c}])"
 set beside 0
 foreach row [$block getRows] {
   lassign [box $row] rlx rly rux ruy
@@ -266,7 +266,52 @@ foreach row [$block getRows] {
 }
 check [expr {$beside == 0}] "no row beside the partitions ($beside)"
 set strip [expr {$a0_ly - $core_ly}]
-check [expr {$strip >= 300 && $strip <= 360}] [format "the south strip is about 330 um high (%.1f um)" $strip] floorplan-strip
+set planned [setting shuksan_ce STRIP_UM]
+check [expr {$strip >= $planned && $strip < $planned + 3.78}] [format "the south strip is %.2f um high, the plan's %s um rounded up to a row" $strip $planned]
+
+# TopMetal1 supply columns: the top's straps under each south partition
+# continue its strap columns
+set top_columns {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "TopMetal1"} continue
+      if {[$sbox getDY] <= [$sbox getDX]} continue
+      lappend top_columns [um [expr {([$sbox xMin] + [$sbox xMax]) / 2}]]
+    }
+  }
+}
+set top_columns [lsort -real -unique $top_columns]
+foreach name {u_ant0 u_ant3} {
+  set inst [macro $block $name]
+  lassign [box $inst] lx ly ux uy
+  set partition_columns {}
+  foreach mterm {VDD VSS} {
+    foreach mpin [[[$inst getMaster] findMTerm $mterm] getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        if {[[$geometry getTechLayer] getName] ne "TopMetal1"} continue
+        set centre [um [expr {([$geometry xMin] + [$geometry xMax]) / 2}]]
+        if {[$inst getOrient] eq "MY"} {
+          lappend partition_columns [format %.3f [expr {$ux - $centre}]]
+        } else {
+          lappend partition_columns [format %.3f [expr {$lx + $centre}]]
+        }
+      }
+    }
+  }
+  set partition_columns [lsort -real -unique $partition_columns]
+  set stray {}
+  foreach x $top_columns {
+    if {$x < $lx || $x > $ux} continue
+    set matched 0
+    foreach column $partition_columns {
+      if {abs($x - $column) < 0.01} { set matched 1 }
+    }
+    if {!$matched} { lappend stray [format %.2f $x] }
+  }
+  check [expr {[llength $partition_columns] > 0 && [llength $stray] == 0}] "the top's TopMetal1 straps below $name continue its [llength $partition_columns] strap columns (off them: [lrange $stray 0 5])"
+}
 
 set table_lower [macro $block [setting shuksan_ce MACRO_TABLE0]]
 set table_upper [macro $block [setting shuksan_ce MACRO_TABLE1]]
