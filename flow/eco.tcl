@@ -28,6 +28,13 @@ set ::env(CAP_MARGIN) 30
 set rules [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
 define_process_corner -ext_model_index 0 X
 
+# A block may end the router's iterations early (DETAILED_ROUTE_END_ITERATION),
+# as in its detailed routing stage.
+set route_args {}
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+  set route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+}
+
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   extract_parasitics -ext_model_file $rules
   write_spef $::env(RESULTS_DIR)/5_2_eco.spef
@@ -114,21 +121,34 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 # The last round's route moves wires again, and in trials it left a pin or
 # two up to 2% over the slew or capacitance limit at sign-off (R10). A
 # block may repair slew and capacitance once more on the final route
-# (ECO_FINAL_REPAIR). Only the cells that this repair adds or resizes move,
-# and only their nets are routed again.
-if {[info exists ::env(ECO_FINAL_REPAIR)] && $::env(ECO_FINAL_REPAIR) && $::env(ECO_ROUNDS) > 0} {
+# (ECO_FINAL_REPAIR), and setup and hold as well (ECO_FINAL_TIMING). Only
+# the cells that this repair adds or resizes move, and only the nets whose
+# pins changed or moved are routed again. A block without full rounds
+# (the top, whose full route takes half an hour) gets its routed repair
+# this way.
+if {[info exists ::env(ECO_FINAL_REPAIR)] && $::env(ECO_FINAL_REPAIR)} {
   extract_parasitics -ext_model_file $rules
   write_spef $::env(RESULTS_DIR)/5_2_eco.spef
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco.spef
   }
-  utl::info FLW 824 "final electrical repair"
+  utl::info FLW 824 "final repair"
+  report_worst_slack -max
+  report_worst_slack -min
 
   set masters {}
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
+  set pins {}
+  foreach net [$block getNets] {
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+  }
   global_route -start_incremental
+  if {[info exists ::env(ECO_FINAL_TIMING)] && $::env(ECO_FINAL_TIMING)} {
+    repair_timing_helper -setup
+    repair_timing_helper -hold
+  }
   repair_design_helper
 
   set changed {}
@@ -150,6 +170,9 @@ if {[info exists ::env(ECO_FINAL_REPAIR)] && $::env(ECO_FINAL_REPAIR) && $::env(
     $inst setPlacementStatus PLACED
   }
 
+  # Timing repair also removes buffers, which joins two nets into one
+  # whose old wire reaches only part of its pins, so every net whose pins
+  # changed is routed again along with the nets of moved cells.
   set nets {}
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
@@ -159,7 +182,16 @@ if {[info exists ::env(ECO_FINAL_REPAIR)] && $::env(ECO_FINAL_REPAIR) && $::env(
       }
     }
   }
-  foreach net [lsort -unique $nets] {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $pins $name] || [dict get $pins $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]} {
+      lappend nets $net
+    }
+  }
+  set nets [lsort -unique $nets]
+  utl::info FLW 831 "[llength $nets] nets routed again"
+  foreach net $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -167,7 +199,10 @@ if {[info exists ::env(ECO_FINAL_REPAIR)] && $::env(ECO_FINAL_REPAIR) && $::env(
   }
   global_route -end_incremental
   global_connect
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1 {*}$route_args
+  if {[repair_antennas]} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1 {*}$route_args
+  }
 }
 
 # Nets that the detailed router left with violations are routed again from
@@ -192,13 +227,6 @@ proc violating_nets {report} {
   }
   close $channel
   return [lsort -unique $nets]
-}
-
-# A block may end the router's iterations early (DETAILED_ROUTE_END_ITERATION),
-# as in its detailed routing stage.
-set route_args {}
-if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
-  set route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
 }
 
 set report $::env(REPORTS_DIR)/5_route_drc.rpt

@@ -2,6 +2,7 @@ export DESIGN_NAME = shuksan_ce
 export PLATFORM = ihp-sg13g2
 include $(BUILD)/ihp/setup.mk
 FLOW = $(PROJECT)/flow
+include $(FLOW)/outline.mk
 PARTITION = $(BUILD)/ce_antenna/views
 
 # libraries: both SRAMs, since the RTL names both, and the placed
@@ -31,16 +32,13 @@ export OPENROAD_HIERARCHICAL = 0
 # ABC's area script gives faster logic on this kit than its speed script
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7142
+export SYNTH_CANONICALIZE_TCL = $(FLOW)/shuksan_ce/keep_registers.tcl
 
 # floorplan: die from the partitions, channels and the south strip
 export PRE_FLOORPLAN_TCL = $(FLOW)/shuksan_ce/size.tcl
 export CORE_MARGIN_UM = 10
-# The north partitions' buses spread along the horizontal channel to free
-# TopMetal1 tracks over the south partitions, and at 30 um it overflowed
-# (R07).
-export CHANNEL_X_UM = 30
-export CHANNEL_Y_UM = 60
-export STRIP_UM = 330
+# the plan's strip for the top's measured cells (Sizes and margins)
+export STRIP_UM = 555
 # The strip's rows were 69% full at global placement when it was sized at
 # 53%, since scan flops, the tables' keep-outs and the cut rows take room
 # that the count at synthesis leaves out. The band between the coefficient
@@ -56,6 +54,10 @@ export MACRO_KEEPOUT_UM = 5
 export ESTIMATOR_PATTERN = u_dse/*
 # about 70% of the region for the estimator's 173,000 um2 of cells (R05)
 export ESTIMATOR_REGION_UM = 480
+export INTERPOLATOR_PATTERNS = u_interp/* u_xbar.* u_out.*
+export INTERPOLATOR_DENSITY = 0.70
+# about 20 rows for the registers beside the east partitions' pins
+export INTERPOLATOR_NORTH_UM = 80
 export MAKE_TRACKS = $(FLOW)/shuksan_ce/make_tracks.tcl
 export TAPCELL_TCL = $(FLOW)/cut_rows.tcl
 export PDN_TCL = $(FLOW)/shuksan_ce/pdn.tcl
@@ -126,9 +128,13 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW)/shuksan_ce/allow_congestion.tcl
 # The routed ECO routes the nets that are left again.
 export DETAILED_ROUTE_END_ITERATION = 20
 export POST_DETAIL_ROUTE_TCL = $(FLOW)/eco.tcl
-# No routed ECO round at the top: a round routes the whole top again, about
-# an hour, and the top meets setup after its tree (R07e).
+# No full ECO round at the top, since a round routes the whole top again.
+# The routed repair of setup, hold, slew and capacitance changes only the
+# cells that it adds or resizes and routes only their nets again. R11 ended
+# with 93 slew and 27 capacitance misses and no routed repair.
 export ECO_ROUNDS = 0
+export ECO_FINAL_REPAIR = 1
+export ECO_FINAL_TIMING = 1
 # rebuffering stays off, as in the rest of the flow
 export ECO_SETUP_MOVES = unbuffer,sizeup,swap,clone,split
 export ECO_SETUP_MARGIN = 0.2
