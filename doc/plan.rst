@@ -443,6 +443,31 @@ backpressure the last estimate leaves about 7,600 cycles after the last tone,
 against the limit of 14,500. The next symbol's first tone comes at least
 7,500 cycles after the last one.
 
+Interpolator rate
+~~~~~~~~~~~~~~~~~
+
+The interpolator takes one input a cycle. A lower rate with its products
+shared does not meet the bank schedule under the worst legal tone contract.
+A symbol whose tones take 5,000 cycles, followed at 12,500 cycles by one
+whose tones take 456, puts the next symbol's first tone 7,500 cycles after
+the second symbol's last tone. By then each partition must have freed I0
+and I1 for the next ingest. I1 is free once port 2 has left it, and I0 after
+the first stage of S6, which waits until port 1 has left W. Ports 0 to 2 of
+every antenna, 12 of the 16 streams, must therefore have left the banks
+within 7,500 cycles of the last tone.
+
+The first of them, port 0, is ready 3,300 cycles after the commit (S3), so
+the 12 streams of about 240 inputs must pass the interpolator in at most
+4,200 cycles. That needs at least 2,880 / 4,200 = 0.69 inputs a cycle even
+with no gap between streams. At one input a cycle the order port 0, port 1,
+then port 2 of the four antennas ends at about 6,320 cycles, since S5 of the
+last antenna is ready at 5,360, which leaves 1,180 cycles. At half an input
+a cycle the same order ends at about 9,060 cycles.
+
+The 16 products of 16 by 16 bits a cycle therefore stay, and they hold
+most of the top's own logic. The top's size in the plan is the measured one
+(Sizes and margins).
+
 Floorplan
 ---------
 
@@ -527,8 +552,11 @@ ascending order. The pitch is a whole number of sites.
      - ``stat_ingest_ready``, ``stat_ingest_done``, ``stat_port_ready[3:0]``
 
 The power grid has Metal1 rails along the rows and TopMetal1 straps 2.2 um
-wide at a pitch of 75.6 um, which run north to south over the whole
-partition and reach its boundary. The TopMetal1 straps are the partition's
+wide, which run north to south over the whole partition and reach its
+boundary. VDD and VSS straps alternate 38.4 um apart, a pitch of 76.8 um
+for each net (``STRAP_PITCH_UM``), and the straps lie symmetric about the
+core's centre line, so that a mirrored partition has its straps on the same
+columns as one placed as drawn. The TopMetal1 straps are the partition's
 ``VDD`` and ``VSS`` pins. The macros' supplies are upright Metal4 bars, which
 the cell grid does not reach, so a grid over each macro adds Metal5 straps
 2.0 um wide at a pitch of 12.0 um that cross the bars and join the TopMetal1
@@ -541,9 +569,12 @@ Top level
 
 The four partitions sit in a 2x2 grid above a strip along the south edge
 that holds the top's own logic. The vertical channel between them is
-30.24 um wide and the horizontal one 60.48 um high, which is 30 um and 60 um
-rounded up to whole sites and rows (``CHANNEL_X_UM``, ``CHANNEL_Y_UM``). At
-30 um the horizontal channel overflowed in global routing (R07).
+29.76 um wide and the horizontal one 29.82 um high, which is 30 um
+(``CHANNEL_UM``) rounded down to whole sites and to whole Metal3 tracks of
+0.42 um. In R07 a horizontal channel of 30 um overflowed by 23 at the north
+partitions' pins, whose row was 579 um long. On the wider partition the row
+is 656 um long, so the buses need fewer sideways tracks in the channel
+before they rise to TopMetal1.
 The east partitions are mirrored, so that in all four the macro column lies
 on the die's outer edge, and the logic and the pin row lie towards the
 central channel.
@@ -588,17 +619,39 @@ table keeps at least 30 um below ``u_ant3``, whose south-edge pins lie
 partly above it. At 20 um global routing overflowed in that gap (R07). Partitions and tables are locked, and rows stop 5 um from
 each of them.
 
+The top registers every partition port beside the partition's pins
+(``near_*`` in ``shuksan_ce``). The four registers of a broadcast bus
+(``sym_``, ``cfg_`` and ``rd_port``) load the same value, and synthesis
+merged them into one register that drove all four partitions, so that one
+net ran from the strip over ``u_ant0`` to both north partitions at up to
+767.8 fF (R11). Synthesis now keeps each partition's registers apart
+(``flow/shuksan_ce/keep_registers.tcl``), which gives each north partition
+its own drivers at the strip's north edge, below its buses, and repair
+sizes them for their run.
+
+The interpolator, with its coefficient registers, the crossbar's FIFO and
+the output stage (``u_interp/*``, ``u_xbar.*``, ``u_out.*``), is held to a
+region beside the coefficient tables and the estimate pins for global
+placement. Left free, its adder rows spread over 1,000 um of the strip, and
+its ``sum_rows`` to ``rounded`` paths missed setup by 0.14 ns in one
+placement and by 2.02 ns in the next, depending on where the long wires
+fell (R11a, R11). The region takes the band between the tables and the
+strip west of them, except a band 80 um high along the strip's north edge
+(``INTERPOLATOR_NORTH_UM``), which is left to the registers below the east
+partitions' pins. Its width is found from the group's cell area at the
+floorplan, so that the region is 70% full (``INTERPOLATOR_DENSITY``).
+
 The delay-spread estimator receives the taps of all four partitions, whose
 ``cir_`` pins all lie near the central channel. For global placement its
 cells (``u_dse/*``) are held to a region 480 um wide (``ESTIMATOR_REGION_UM``)
-that spans the strip's height and is centred below the central channel.
-The region is inclusive, but global placement keeps other cells out of it,
-so it is sized for the estimator alone, about 74% full. At 800 um it stood
-half empty while the strip beside it packed solid (R06). It is removed before the repair that
-follows global placement (``flow/shuksan_ce/release_region.tcl``), because
-detailed placement keeps every cell outside a region's group out of the
-region, and the buffers that repair puts on the estimator's nets would be
-stranded there.
+that spans the strip's height and ends at the interpolator's region.
+Both regions are inclusive, but global placement keeps other cells out of
+them, so each is sized for its own group, the estimator's about 74% full.
+At 800 um the estimator's region stood half empty while the strip beside it
+packed solid (R06). Both are removed before the repair that follows global
+placement (``flow/shuksan_ce/release_region.tcl``), because detailed
+placement keeps every cell outside a region's group out of the region, and
+the buffers that repair puts on the groups' nets would be stranded there.
 
 Tones and estimates share the south edge, and the ring and test pins use the
 west edge. The south pins are on Metal4 and the west pins on Metal3. Each
@@ -639,9 +692,17 @@ order.
        short of its north edge. Beside ``u_ant0`` they had only the 10 um
        margin to leave by, and global routing overflowed there (R07).
 
-The top's grid has Metal1 rails and TopMetal1 straps 2.2 um wide at a pitch
-of 75.6 um, as in the partition, and TopMetal2 straps 6.0 um wide at a pitch
-of 50.4 um that run west to east across the whole die. The TopMetal2 straps
+The top's grid has Metal1 rails and TopMetal1 straps 2.2 um wide at the
+partition's pitch, and TopMetal2 straps 6.0 um wide at a pitch of 50.4 um
+that run west to east across the whole die. The top's TopMetal1 straps
+stand on the partitions' strap columns, with the offset read from
+``u_ant0``'s supply pins (``flow/shuksan_ce/pdn.tcl``). Since the
+partition's straps are symmetric and the partition's width and the vertical
+channel together span whole strap spacings, the mirrored east partitions'
+straps fall on the same columns. A bus on a free column over a partition
+then finds the column free in the strip as well. In R11 the top's straps
+stood 10.08 um west of the partitions', and bus wires met their ends at the
+partitions' south edge (three shorts and one spacing fault). The TopMetal2 straps
 are the top's supply pins and are fed at the die's west and east edges.
 The top's TopMetal1 straps are kept off the partitions, because the
 partitions' free TopMetal1 tracks carry the north partitions' buses over the
@@ -879,13 +940,18 @@ Partition size
 ~~~~~~~~~~~~~~
 
 The partition's core holds its synthesized cells and its three macros at
-the starting utilization of 53% (``CORE_UTILIZATION_TARGET``), in a
-rectangle twice as wide as it is high (``flow/ce_antenna/size.tcl``). Cells
-are counted after the buffers of the logic mapping are removed, as the
-floorplan stage removes them next. The core's height is the square root of
-half its area, rounded to whole rows, and its width is the area over that
-height, rounded to whole sites. A margin of 10 um, rounded up to 10.08 um of
-sites and 11.34 um of rows, surrounds the core.
+the starting utilization of 53% (``CORE_UTILIZATION_TARGET``)
+(``flow/ce_antenna/size.tcl``). Cells are counted after the buffers of the
+logic mapping are removed, as the floorplan stage removes them next. A
+margin of 10 um, rounded up to 10.08 um of sites and 11.34 um of rows,
+surrounds the core.
+
+The core is about 2.3 times as wide as it is high (``PARTITION_ASPECT``),
+which gives the top about 1.6:1 with 30 um channels (Top-level size). The
+die's width, plus the top's vertical channel, is rounded to whole strap
+spacings of 38.4 um, so that all four partitions and the top share their
+TopMetal1 strap columns. The core's height is the core area over its width,
+rounded to whole rows.
 
 .. list-table::
    :header-rows: 1
@@ -893,49 +959,55 @@ sites and 11.34 um of rows, surrounds the core.
    * - Figure
      - Value
      - Run
-   * - Cells after synthesis
-     - 13,707
-     - R01
    * - Cell area
-     - 167,935 um2
-     - R02
+     - 168,425 um2
+     - R11p
    * - Macro area, three macros of 702.83 by 136.97 um
      - 288,800 um2
-     - R02
-   * - Core area, (167,935 + 288,800) / 0.53
-     - 861,764 um2
-     - R02
+     - macro view
+   * - Core area, (168,425 + 288,800) / 0.53
+     - 862,689 um2
+     -
+   * - Die width at 2.3:1, sqrt(862,689 x 2.3) + 20.16 um
+     - 1,428.77 um
+     -
+   * - Die width, 38 spacings of 38.4 um less the 29.76 um channel
+     - 1,429.44 um
+     -
    * - Core
-     - 1,310.40 by 657.72 um
-     - R02
+     - 1,409.28 by 612.36 um
+     -
    * - Die
-     - 1,330.56 by 680.40 um
-     - R02
-   * - Placed utilization
-     - 58%
-     - R02
+     - 1,429.44 by 635.04 um, 907,752 um2
+     -
 
-The macro column takes 410.91 um of the core's height, which leaves
-246.81 um for the two channels, and 607.57 um of core width remain east of
-it for the logic and the pin row.
+The die stays within the frozen outline's 910,000 um2 (the specification's
+die-area goal). The macro column takes 410.91 um of the core's height,
+which leaves 201.45 um for the two channels: 79.38 um for channel B and
+the rest for channel A. East of the column 696.45 um of core width remain
+for the logic, and the pin row is 656 um long.
 
 Top-level size
 ~~~~~~~~~~~~~~
 
 The top's die follows from the partitions (``flow/shuksan_ce/size.tcl``).
 The core is two partition dies and the vertical channel wide. Its height is
-the strip, two partition dies and the horizontal channel. The strip is 330 um
-high unless the top's own cells, at a starting utilization of 45%
-(``STRIP_UTILIZATION``), and the two tables need more over the core's width,
-and it is rounded up to whole rows. The same margin as in the partition
-surrounds the core.
+the strip, two partition dies and the horizontal channel. The strip holds
+the top's own cells at a starting utilization of 45% (``STRIP_UTILIZATION``)
+and the two tables over the core's width, rounded up to whole rows, and is
+at least the 555 um of this plan (``STRIP_UM``). The same margin as in the
+partition surrounds the core.
 
 The strip's starting utilization is lower than the partition's because the
 count at synthesis leaves out the scan flops' larger cells, the tables'
 keep-outs and the rows cut above the upper table. Sized at 53%, the strip's
 rows were 69% full at global placement, and the band between the
 coefficient tables filled to over 100% once the tree and its repairs were
-in (R10). At 45% they are 59% full (R11).
+in (R10). At 45% they were 59% full (R11).
+
+The top's own logic is 50,667 cells at synthesis, 43,079 without buffers
+and ties, against 19,000 in the first estimate, because the interpolator
+keeps one input a cycle (Interpolator rate). Its 634,184 um2 set the strip.
 
 .. list-table::
    :header-rows: 1
@@ -943,28 +1015,32 @@ in (R10). At 45% they are 59% full (R11).
    * - Figure
      - Value
      - Run
-   * - Core width, 2 x 1,332.00 + 30.24 um
-     - 2,694.24 um
-     - R07
+   * - Core width, 2 x 1,429.44 + 29.76 um
+     - 2,888.64 um
+     -
    * - Top's own cell area
      - 634,184 um2
      - R07
    * - Table area, two tables of 784.48 by 118.78 um
      - 186,361 um2
      - macro view
-   * - Strip, (634,184 / 0.45 + 186,361) / 2,694.24 rounded up
-     - 593.46 um
-     - R11
-   * - Core height, 593.46 + 2 x 680.40 + 60.48 um
-     - 2,014.74 um
-     - R11
+   * - Strip, (634,184 / 0.45 + 186,361) / 2,888.64 = 552.39 um,
+       rounded up
+     - 555.66 um
+     -
+   * - Core height, 555.66 + 2 x 635.04 + 29.82 um
+     - 1,855.56 um
+     -
    * - Die
-     - 2,714.40 by 2,037.42 um, 1.33:1
-     - R11
+     - 2,908.80 by 1,878.24 um, 1.55:1, 5,463,425 um2
+     -
 
-The strip exceeds the planned 330 um, and the die falls short of about
-1.6:1, because the top's own logic is larger than planned. The strip's
-height stands open in the sign-off's pending list.
+The die stays within the frozen outline's 5,531,000 um2 (the
+specification's die-area goal) and is 1.55:1 against about 1.6:1. The
+next partition width on the strap spacings, 1,467.84 um, would give about
+1.62:1, but the height that the macro column leaves for its two channels
+would shrink from 201 to 186 um, and channel A would carry two pin rows in
+about 114 um.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -23,6 +23,11 @@ set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
 set ::env(SLEW_MARGIN) 30
 set ::env(CAP_MARGIN) 30
 
+# The kit's deck read two of the partition's gates at 202.8 against 200
+# where check_antennas passed them (R11p), so the repairs here count from
+# nine tenths of the limit.
+set ::antenna_args {-ratio_margin 10}
+
 # The route stage does not keep the platform's extraction rules in its
 # environment.
 set rules [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
@@ -113,7 +118,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   if {!$incremental} {
     grt::set_allow_congestion 1
   }
-  if {[repair_antennas]} {
+  if {[repair_antennas {*}$::antenna_args]} {
     detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
   }
 }
@@ -200,7 +205,7 @@ if {[info exists ::env(ECO_FINAL_REPAIR)] && $::env(ECO_FINAL_REPAIR)} {
   global_route -end_incremental
   global_connect
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1 {*}$route_args
-  if {[repair_antennas]} {
+  if {[repair_antennas {*}$::antenna_args]} {
     detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1 {*}$route_args
   }
 }
