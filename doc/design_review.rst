@@ -138,3 +138,183 @@ Findings from the second review
      - The ring carries one request at a time, and the master waits for
        the response before sending any packet.
      - Bench run ``ring``.
+
+Findings on the routed design
+-----------------------------
+
+These findings were read from R11 and R11p, the last routed build on the
+first outline. Each is covered by a run of the second outline (R12p and
+R12), whose record gives the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The top's die is 2,714 by 2,037 um, 1.33:1 against about 1.6:1, and
+       its horizontal channel is 60 um against at most 30 um. The floorplan
+       check held the channels to the flow's own settings, so it passed a
+       60 um channel.
+     - high
+     - The partition is 2.3 times as wide as it is high, and both channels
+       are about 30 um, rounded so that partition and channel span whole
+       strap spacings (plan, Sizes and margins). The floorplan check holds
+       the die's aspect to 1.5 to 1.7, both channels to at most 30 um and
+       the strip to its planned height, and fails on R11's 60.48 um
+       channel.
+     - ``make floorplan-check`` on R12 and on the placement of every CI
+       run, and the partition's sign-off on its new outline (R12p).
+   * - D2
+     - The top's own logic is 50,667 cells at synthesis against the
+       planned 19,000, most of it the interpolator's 16 products a cycle.
+     - medium
+     - The plan derives the interpolator rate that the bank schedule needs
+       under the worst legal tone contract, at least 0.74 inputs a cycle,
+       so the interpolator keeps one input a cycle and the plan's size is
+       the measured one.
+     - Plan, section Interpolator rate, and bench run ``workload``.
+   * - D3
+     - The interpolator's ``sum_rows`` to ``rounded`` paths miss setup by
+       1.158 ns on 87 endpoints, their registers up to 1,000 um apart in
+       the strip.
+     - high
+     - The interpolator, its coefficient registers, the crossbar's FIFO
+       and the output stage are held to a region beside the coefficient
+       tables and the estimate pins, sized for its cells at 70%.
+     - Placed and routed timing of R12.
+   * - D4
+     - The bus ``near_sym_gold_x1`` to the north partitions reaches
+       767.8 fF, since synthesis merged the four partitions' copies of each
+       broadcast register into one flop. 52 slew misses sit at antenna
+       diodes that the last repair added, and the top had no routed repair.
+     - high
+     - The ``near_`` registers keep one copy for each partition, and the
+       top repairs slew, capacitance, setup and hold once more on the
+       routed database, rerouting only the nets that it changes.
+     - Electrical and timing checks of R12's sign-off.
+   * - D5
+     - The top's TopMetal1 straps stand 10.08 um west of the partitions'
+       straps and end 1.64 um below them, and bus wires over a partition
+       run onto the strap ends (3 shorts and 1 spacing fault).
+     - high
+     - The partition's straps lie symmetric about its core, at a pitch of
+       76.8 um, and the top's continue the columns of ``u_ant0``'s straps.
+       The floorplan check compares the columns under ``u_ant0`` and
+       ``u_ant3``.
+     - ``make floorplan-check``, and routing, DRC and LVS of R12.
+   * - D6
+     - The stricter antenna reading finds 853 shapes at the top, worst
+       ratio 1,423, on nets across a partition's edge, which sign-off
+       cannot see since the abstract has no antenna values. Two partition
+       gates read 202.8 against 200.
+     - high
+     - A diode sits beside each partition input and beside each top gate
+       that a partition output drives, placed before global routing
+       (``flow/antenna_cells.tcl``). Antenna repair counts from nine
+       tenths of the limit.
+     - ``make antenna-strict`` on R12p and R12.
+   * - D7
+     - Flat timing reads hold of -0.144 ns from ``tone2_data[5]`` into
+       ``u_tone_pipe``, where the top's sign-off reads no such miss. Flat,
+       the SDC's mean clock arrival counts the partitions' registers too,
+       which moves the reference of every port budget.
+     - medium
+     - The flat script constrains the ports from the register that the
+       top's own timing picks as its reference.
+     - ``tests/flat_timing/flat_timing.tcl`` on R12.
+   * - D8
+     - The bench cannot tell which ring write met a header's core cycle,
+       so a write in exactly that cycle is not checked.
+     - medium
+     - The bench places a DMRS_ID write into a header's core cycle and
+       checks the outcome that the interface gives.
+     - Bench run ``coefficients``.
+   * - D9
+     - R11p's ECO rounds diverged from R10p's with the same settings and
+       thread count.
+     - low
+     - The release reference is built from a clean checkout at a pinned
+       thread count, and a stage run twice is compared by its database's
+       checksum.
+     - Runs record of R12.
+
+Findings on the second outline
+------------------------------
+
+The second outline was reviewed before its first run, working the pin
+counts, channel tracks, strap columns, strip and interpolator rate through
+the plan and the flow scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - If the grid's strap offset counted to a strap's lower edge, the
+       partition's straps would not be symmetric and the top's would stand
+       1.1 um and 3.3 um off the partitions' columns.
+     - none
+     - No fault. R12p's floorplan puts the first VSS strap's centre
+       13.44 um inside the core's west edge and the last 13.44 um inside
+       its east edge, so the offset counts to the centre.
+     - R12p floorplan, and ``make floorplan-check``.
+   * - O2
+     - The estimator's region spans the strip's height and covers the
+       band under ``u_ant0``'s pins, where the west partitions' registers
+       must sit.
+     - medium
+     - The region stops 80 um below the strip's north edge, as the
+       interpolator's does, and is 560 um wide to stay about 65% full.
+     - R12 placement.
+   * - O3
+     - The tone contract bounds the last tone only from the first one, so
+       a symbol whose tones run from 7,000 to 12,000 cycles after its
+       header is legal and leaves the next symbol 509 cycles to its
+       decision, which drops it.
+     - high
+     - The contract gains a window rule: the last tone comes at most 5,300
+       cycles after the header. The interpolator rate is derived under it.
+     - Interface, section Tone contract, and plan, section Interpolator
+       rate. The bench does not check the rule. Its tone plans end at most
+       5,026 cycles after the header.
+   * - O4
+     - The strip is sized from cell area measured before the ``near_``
+       registers were kept four times, which adds about 261 flops.
+     - medium
+     - The strip is set from R12's synthesis.
+     - R12 floorplan and ``make floorplan-check``.
+   * - O5
+     - TopMetal1 has two tracks to a routing cell since R07, against three
+       then, and about 56 of the 209 nets of a north partition leave its
+       pin span sideways through the 29.82 um channel.
+     - low
+     - None needed by count: at most 39 nets cross any point of the
+       channel against about 120 tracks.
+     - R12 global route.
+   * - O6
+     - The plan's channel heights and two flow comments were stale.
+     - low
+     - Corrected from R12p's floorplan.
+     - Plan, section Partition size.
+   * - O7
+     - No TopMetal2 strap crosses the 29.82 um horizontal channel, so
+       TopMetal1 strap pieces there may connect to nothing.
+     - low
+     - Read on R12's grid.
+     - R12 sign-off LVS and IR drop.
+   * - O8
+     - The partition's die has 2,248 um2 of room below its goal, so 1% more
+       cell area adds a row and breaks it.
+     - low
+     - None, since the RTL is frozen.
+     - Die-area goal of R12p's sign-off.

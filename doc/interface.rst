@@ -123,14 +123,22 @@ Tone contract
 A symbol starts with a ``tone_start`` pulse that carries ``tone_slot`` and
 ``tone_symbol``. On each antenna the 456 tones of the symbol follow in
 subcarrier order k = 0 to 455, at most one a cycle, with any gaps. The
-antennas are independent of each other. The contract has three rules:
+antennas are independent of each other. The contract has four rules:
 
 * Lead. The first tone of each antenna comes at least 16 cycles after the
   ``tone_start`` pulse. A tone exactly 16 cycles after it is legal.
 * Span. The last tone of every antenna comes at most 5,000 cycles after the
   first tone of the symbol on any antenna.
+* Window. The last tone of every antenna comes at most 5,300 cycles after
+  the ``tone_start`` pulse. A symbol whose tones take the whole span
+  therefore starts them at most 300 cycles after its header.
 * Spacing. Consecutive ``tone_start`` pulses are at least 12,500 cycles
   apart.
+
+The window bounds how late the banks are filled, and so when they are free
+for the next symbol (Shuksan-CE plan, section Interpolator rate). A symbol
+whose tones run later is still accepted and estimated, but the next symbol
+may then find a bank in use and be dropped.
 
 A symbol is either accepted on all four antennas or dropped on all four.
 The top decides in the ninth cycle after the cycle in which ``tone_start`` is

@@ -448,21 +448,27 @@ Interpolator rate
 
 The interpolator takes one input a cycle. A lower rate with its products
 shared does not meet the bank schedule under the worst legal tone contract.
-A symbol whose tones take 5,000 cycles, followed at 12,500 cycles by one
-whose tones take 456, puts the next symbol's first tone 7,500 cycles after
-the second symbol's last tone. By then each partition must have freed I0
-and I1 for the next ingest. I1 is free once port 2 has left it, and I0 after
-the first stage of S6, which waits until port 1 has left W. Ports 0 to 2 of
-every antenna, 12 of the 16 streams, must therefore have left the banks
-within 7,500 cycles of the last tone.
+A symbol may end its tones 5,300 cycles after its ``tone_start`` (the
+window rule of the Shuksan-CE interface, section Tone contract), and the
+next ``tone_start`` may follow 12,500 cycles after the first. The next
+symbol is decided nine cycles after its header, 7,209 cycles after the last
+tone. By then each partition must have freed I0 and I1 for the next ingest.
+I1 is free once port 2 has left it, and I0 after the first stage of S6,
+which waits until port 1 has left W. Ports 0 to 2 of every antenna, 12 of
+the 16 streams, must therefore have left the banks within 7,209 cycles of
+the last tone.
 
 The first of them, port 0, is ready 3,300 cycles after the commit (S3), so
 the 12 streams of about 240 inputs must pass the interpolator in at most
-4,200 cycles. That needs at least 2,880 / 4,200 = 0.69 inputs a cycle even
+3,909 cycles. That needs at least 2,880 / 3,909 = 0.74 inputs a cycle even
 with no gap between streams. At one input a cycle the order port 0, port 1,
 then port 2 of the four antennas ends at about 6,320 cycles, since S5 of the
-last antenna is ready at 5,360, which leaves 1,180 cycles. At half an input
-a cycle the same order ends at about 9,060 cycles.
+last antenna is ready at 5,360, which leaves about 890 cycles. At half an
+input a cycle the same order ends at about 9,060 cycles.
+
+Without the window rule nothing bounds how late a symbol's first tone may
+come. A symbol whose tones run from 7,000 to 12,000 cycles after its header
+leaves the next one 509 cycles to its decision, and that symbol is dropped.
 
 The 16 products of 16 by 16 bits a cycle therefore stay, and they hold
 most of the top's own logic. The top's size in the plan is the measured one
@@ -637,16 +643,18 @@ its ``sum_rows`` to ``rounded`` paths missed setup by 0.14 ns in one
 placement and by 2.02 ns in the next, depending on where the long wires
 fell (R11a, R11). The region takes the band between the tables and the
 strip west of them, except a band 80 um high along the strip's north edge
-(``INTERPOLATOR_NORTH_UM``), which is left to the registers below the east
+(``REGION_NORTH_BAND_UM``), which is left to the registers below the east
 partitions' pins. Its width is found from the group's cell area at the
 floorplan, so that the region is 70% full (``INTERPOLATOR_DENSITY``).
 
 The delay-spread estimator receives the taps of all four partitions, whose
 ``cir_`` pins all lie near the central channel. For global placement its
-cells (``u_dse/*``) are held to a region 480 um wide (``ESTIMATOR_REGION_UM``)
-that spans the strip's height and ends at the interpolator's region.
-Both regions are inclusive, but global placement keeps other cells out of
-them, so each is sized for its own group, the estimator's about 74% full.
+cells (``u_dse/*``) are held to a region 560 um wide (``ESTIMATOR_REGION_UM``)
+that ends at the interpolator's region. It stops below the same north band,
+which lies under ``u_ant0``'s pins and is left to the west partitions'
+registers. Both regions are inclusive, but global placement keeps other
+cells out of them, so each is sized for its own group, the estimator's
+about 65% full.
 At 800 um the estimator's region stood half empty while the strip beside it
 packed solid (R06). Both are removed before the repair that follows global
 placement (``flow/shuksan_ce/release_region.tcl``), because detailed
@@ -983,8 +991,9 @@ rounded to whole rows.
 
 The die stays within the frozen outline's 910,000 um2 (the specification's
 die-area goal). The macro column takes 410.91 um of the core's height,
-which leaves 201.45 um for the two channels: 79.38 um for channel B and
-the rest for channel A. East of the column 696.45 um of core width remain
+which leaves 201.45 um. In R12p's floorplan channel B is 82.27 um and
+channel A 116.29 um high, and I0 stands 2.89 um below the core's north
+edge. East of the column 696.45 um of core width remain
 for the logic, and the pin row is 656 um long.
 
 Top-level size
@@ -1040,7 +1049,7 @@ specification's die-area goal) and is 1.55:1 against about 1.6:1. The
 next partition width on the strap spacings, 1,467.84 um, would give about
 1.62:1, but the height that the macro column leaves for its two channels
 would shrink from 201 to 186 um, and channel A would carry two pin rows in
-about 114 um.
+about 109 um.
 
 Port budgets
 ~~~~~~~~~~~~

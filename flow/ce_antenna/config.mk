@@ -72,7 +72,7 @@ export EARLY_CLOCK_BUFFER = sg13g2_buf_8
 export CLOCK_SINK_REACH_UM = 150
 
 # routing. The macro column leaves a 10 um lane on the west edge and a
-# 100 um channel between I1 and W, where Metal2 and Metal3 are the only
+# 82 um channel between I1 and W, where Metal2 and Metal3 are the only
 # free layers, so less of them is held back than at the top.
 # The flow reads these at the floorplan and keeps them in the database, so
 # global routing reads them again.

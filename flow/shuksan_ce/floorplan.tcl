@@ -79,7 +79,7 @@ foreach name {u_ant0 u_ant1 u_ant2 u_ant3} {
 set keepout $::env(MACRO_KEEPOUT_UM)
 set band_ly [expr {$core_ly + $table_height + $keepout}]
 set band_uy [expr {$upper_y - $keepout}]
-set north_band $::env(INTERPOLATOR_NORTH_UM)
+set north_band $::env(REGION_NORTH_BAND_UM)
 set interpolator_area 0.0
 set interpolator_cells {}
 foreach inst [$block getInsts] {
@@ -117,13 +117,15 @@ foreach inst $interpolator_cells {
 # the strip that ends at the interpolator's, because left free its lanes
 # spread over 700 um of the strip and into the channels. Global placement
 # keeps other cells out of the region although it is inclusive, so the
-# region is sized for the estimator alone (ESTIMATOR_REGION_UM).
+# region is sized for the estimator alone (ESTIMATOR_REGION_UM). It stops
+# short of the strip's north edge as the interpolator's does, which leaves
+# the band under u_ant0's pins to the west partitions' registers.
 set estimator_width $::env(ESTIMATOR_REGION_UM)
 set estimator_lx [expr {$interpolator_lx - $estimator_width}]
 set region [odb::dbRegion_create $block estimator]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [ord::microns_to_dbu $estimator_lx] [ord::microns_to_dbu $core_ly] \
-  [ord::microns_to_dbu $interpolator_lx] [ord::microns_to_dbu [expr {$core_ly + $strip}]]
+  [ord::microns_to_dbu $interpolator_lx] [ord::microns_to_dbu [expr {$core_ly + $strip - $north_band}]]
 set group [odb::dbGroup_create $region estimator]
 foreach inst [$block getInsts] {
   if {[string match $::env(ESTIMATOR_PATTERN) [$inst getName]]} {

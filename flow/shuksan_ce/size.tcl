@@ -1,6 +1,6 @@
 # The die follows from the partitions: two columns of two with channels
 # between them, above a strip along the south edge for the top's own logic.
-# The strip is 330 um unless the top's cells need more at the starting
+# The strip is STRIP_UM high unless the top's cells need more at the starting
 # utilization STRIP_UTILIZATION. Cells are counted after the ABC buffers are
 # removed, as the floorplan stage removes them next.
 remove_buffers
