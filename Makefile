@@ -167,21 +167,41 @@ antenna-strict:
 	done; \
 	exit $$status
 
-# hand-off views of both levels under build/handoff
+# hand-off views of both levels under build/handoff. The partition's views
+# are written again from its routed database, since CI writes those in
+# build/ce_antenna/views from the placed partition.
 HANDOFF = $(BUILD)/handoff
 handoff:
 	for block in ce_antenna shuksan_ce; do \
-		test -f $(BUILD)/$$block/results/6_final.gds || { echo "$$block is not routed"; exit 1; }; \
+		test -f $(BUILD)/$$block/results/6_final.odb || { echo "$$block is not routed"; exit 1; }; \
 		mkdir -p $(HANDOFF)/$$block; \
 		cp $(BUILD)/$$block/results/6_final.gds $(HANDOFF)/$$block/$$block.gds; \
 		cp $(BUILD)/$$block/results/6_final.v $(HANDOFF)/$$block/$$block.v; \
 		cp $(BUILD)/$$block/results/6_final.spef $(HANDOFF)/$$block/$$block.spef; \
 		for mode in $(MODES); do cp $(PROJECT)/constraints/$$block.$$mode.sdc $(HANDOFF)/$$block/; done; \
 	done
-	cp $(PARTITION_VIEWS)/ce_antenna.lef $(PARTITION_VIEWS)/ce_antenna_*.lib $(HANDOFF)/ce_antenna/
 	for corner in slow fast typ; do \
-		cd $(BUILD)/shuksan_ce && CORNER=$$corner OUT=$(HANDOFF)/shuksan_ce PROJECT=$(PROJECT) BUILD=$(BUILD) \
+		cd $(BUILD)/ce_antenna && CORNER=$$corner VIEW_SOURCE=final VIEW_DIRECTORY=$(HANDOFF)/ce_antenna \
+			PROJECT=$(PROJECT) BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) \
+			$(OPENROAD) $(PROJECT)/flow/ce_antenna/views.tcl || exit 1; \
+	done
+	rm $(HANDOFF)/ce_antenna/ce_antenna.routing.lef
+	for corner in slow fast typ; do \
+		cd $(BUILD)/shuksan_ce && CORNER=$$corner OUT=$(HANDOFF)/shuksan_ce PARTITION_VIEWS=$(HANDOFF)/ce_antenna \
+			PROJECT=$(PROJECT) BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) \
 			$(OPENROAD) $(PROJECT)/flow/shuksan_ce/views.tcl || exit 1; \
+	done
+	$(MAKE) --no-print-directory port-record PORT_RECORDS=$(HANDOFF) PARTITION_VIEWS=$(HANDOFF)/ce_antenna
+
+# port records of both levels from their routed databases, written to doc/
+# or to PORT_RECORDS, naming the run given as RUN (R12 for R12p and R12)
+PORT_RECORDS = $(PROJECT)/doc
+.PHONY: port-record
+port-record:
+	for level in ce_antenna:$(if $(RUN),$(RUN)p) shuksan_ce:$(RUN); do \
+		block=$${level%%:*}; cd $(BUILD)/$$block && BLOCK=$$block RUN=$${level#*:} MODES="$(MODES)" \
+			OUT=$(PORT_RECORDS)/ports_$$block.rst PROJECT=$(PROJECT) BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) \
+			PARTITION_VIEWS=$(PARTITION_VIEWS) $(OPENROAD) $(PROJECT)/flow/port_record.tcl || exit 1; \
 	done
 
 clean-block:

@@ -6,6 +6,9 @@ set corner $::env(CORNER)
 set source $::env(VIEW_SOURCE)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set views $::env(BUILD)/ce_antenna/views
+if {[info exists ::env(VIEW_DIRECTORY)]} {
+  set views $::env(VIEW_DIRECTORY)
+}
 set suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C} $corner]
 set sram_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C} $corner]
 

@@ -20,6 +20,33 @@ if {[info commands ::ord::get_db] ne ""} {
   exit
 }
 
+# The top's SDC counts its port budgets from the register nearest the mean
+# clock arrival. Read flat, that mean would take in the partitions'
+# registers and move every budget, so the register is found as the top's
+# own timing finds it, on the top's database with the partitions' views,
+# and named in the flat session's constraints.
+if {[info commands ::ord::get_db] ne "" && [info exists ::env(FLAT_REFERENCE_MODE)]} {
+  set mode $::env(FLAT_REFERENCE_MODE)
+  set corner $::env(FLAT_CORNER)
+  set cell_view [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+  set sram_view [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+  read_liberty $platform/lib/sg13g2_stdcell_$cell_view.lib
+  foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
+    read_liberty $build/ihp/sram/${macro}_$sram_view.lib
+  }
+  read_liberty $::env(FLAT_PARTITION_VIEWS)/ce_antenna_$corner.lib
+  read_db $::env(FLAT_REFERENCE_ODB)
+  read_spef $::env(FLAT_TOP_SPEF_$corner)
+  set ::clock_tree_built 1
+  read_sdc $project/constraints/shuksan_ce.$mode.sdc
+  set_propagated_clock [all_clocks]
+  foreach name [lsort [array names ::clock_arrival::chosen]] {
+    lassign [split $name ,] clock pin
+    puts "flat_timing: reference $clock $pin"
+  }
+  exit
+}
+
 # one mode and one corner
 if {[info exists ::env(FLAT_MODE)]} {
   set mode $::env(FLAT_MODE)
@@ -113,7 +140,25 @@ if {[info exists ::env(FLAT_MODE)]} {
   if {$clocks eq "propagated"} {
     set ::clock_tree_built 1
   }
-  read_sdc $project/constraints/shuksan_ce.$mode.sdc
+  set channel [open $project/constraints/shuksan_ce.$mode.sdc]
+  set constraints [read $channel]
+  close $channel
+  if {$clocks eq "propagated"} {
+    foreach clock [regexp -all -inline {\[at_mean_arrival \S+\]} $constraints] {
+      set name [string range [lindex $clock 1] 0 end-1]
+      if {![dict exists $::env(FLAT_REFERENCES) $name]} {
+        lappend problems "the top's timing names no reference register for $name"
+        finish
+      }
+      set words "\[list -clock $name -reference_pin \[get_pins {[dict get $::env(FLAT_REFERENCES) $name]}\]\]"
+      set constraints [string map [list $clock $words] $constraints]
+    }
+  }
+  set sdc $out_dir/$mode.$corner.sdc
+  set channel [open $sdc w]
+  puts -nonewline $channel $constraints
+  close $channel
+  read_sdc $sdc
   if {$clocks eq "propagated"} {
     set_propagated_clock [all_clocks]
   }
@@ -263,6 +308,13 @@ foreach {level name} $levels {
   }
 }
 
+# the top's database and the partition's views for the reference registers
+set env(FLAT_REFERENCE_ODB) [file normalize [setting TOP_ODB $build/shuksan_ce/results/6_final.odb]]
+set env(FLAT_PARTITION_VIEWS) [file normalize [setting PARTITION_VIEWS $build/ce_antenna/views]]
+foreach path [list $env(FLAT_REFERENCE_ODB) {*}[lmap corner $corners { string cat $env(FLAT_PARTITION_VIEWS)/ce_antenna_$corner.lib }]] {
+  if {![file exists $path]} { lappend failures "$path is missing" }
+}
+
 # Liberty views of both corners
 set views [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
@@ -292,8 +344,25 @@ foreach corner $corners {
 set rows {}
 foreach mode $modes {
   foreach corner $corners {
-    set env(FLAT_MODE) $mode
     set env(FLAT_CORNER) $corner
+    set env(FLAT_REFERENCE_MODE) $mode
+    set log $out_dir/$mode.$corner.reference.log
+    catch {exec openroad -no_init -threads 2 -exit [info script] > $log 2>@1}
+    unset env(FLAT_REFERENCE_MODE)
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    set references {}
+    foreach {line clock pin} [regexp -all -inline -line {^flat_timing: reference (\S+) (\S+)$} $text] {
+      dict set references $clock $pin
+    }
+    if {![dict size $references]} {
+      lappend failures "flat_timing: problem $mode $corner: the top's timing named no reference register, see $log"
+    }
+    set env(FLAT_REFERENCES) $references
+    puts "flat_timing: $mode $corner references $references"
+
+    set env(FLAT_MODE) $mode
     set log $out_dir/$mode.$corner.log
     set status [catch {exec sta -no_init -no_splash -threads 2 -exit [info script] > $log 2>@1}]
     set channel [open $log]
