@@ -56,8 +56,17 @@ module shuksan_ce_tb;
   localparam int ACT_PASSING = 5;
   localparam int ACT_COLLIDE = 6;
 
-  // a DMRS_ID write lands this many core cycles either side of the header
-  localparam int RACE_SPAN = 4;
+  // headers meet a DMRS_ID write this many core cycles either side of its own
+  localparam int RACE_SPAN = 1;
+
+  // A register write is performed in the core cycle that ends at the fourth
+  // core edge after the ring edge at which the node raises its request, the
+  // sixth after the edge that launches the header flit. The bench keeps that
+  // ring edge WRITE_MARGIN away from every core edge, because a closer one
+  // may cost the synchronizer a cycle.
+  localparam int REQUEST_RING_EDGES = 6;
+  localparam int WRITE_CORE_EDGES = 4;
+  localparam real WRITE_MARGIN = 1.0;
 
   // run options
   string test_name;
@@ -1941,12 +1950,23 @@ module shuksan_ce_tb;
     return -1;
   endfunction
 
+  // first core edge after a time
+  function automatic longint core_edge_after_time(real at);
+    return core_edge_cycle + longint'($floor((at - core_edge_time) / core_period)) + 1;
+  endfunction
+
   // The first core edge after the ring edge that launched the last packet,
   // plus the given number of ring cycles.
   function automatic longint core_edge_after(int ring_cycles);
-    real at;
-    at = ring.packet_edge + ring_cycles * RING_PERIOD;
-    return core_edge_cycle + longint'($floor((at - core_edge_time) / core_period)) + 1;
+    return core_edge_after_time(ring.packet_edge + ring_cycles * RING_PERIOD);
+  endfunction
+
+  // distance from a time to the nearest core edge
+  function automatic real core_edge_distance(real at);
+    real phase;
+    phase = at - core_edge_time;
+    phase -= core_period * $floor(phase / core_period);
+    return phase < core_period - phase ? phase : core_period - phase;
   endfunction
 
   // The node's crossing puts a table read on the table in the cycle from the
@@ -1997,17 +2017,12 @@ module shuksan_ce_tb;
                cycle, t, w, table_of(events[e].sym), events[e - 1].release_at);
   endtask
 
-  // The node's crossing makes a register write take effect at the fourth
-  // core edge after the ring edge six ring cycles past the one that launched
-  // its header flit. The headers of the sweep are placed from RACE_SPAN
-  // cycles before that edge to RACE_SPAN after it. Each symbol must use the
-  // old or the new DMRS_ID whole, the later headers the new one, and the
-  // sweep must see both.
+  // The headers of the sweep fall from RACE_SPAN core cycles before the
+  // cycle in which the DMRS_ID write is performed to RACE_SPAN after it. A
+  // header in the write's cycle or later must give its symbol the new
+  // DMRS_ID, an earlier one the old, each whole.
   task automatic race_sweep(int first, int second);
     int from;
-    bit seen_old;
-    bit seen_new;
-    bit ordered;
     string line;
     longint next_header;
     logic [31:0] racing;
@@ -2027,12 +2042,28 @@ module shuksan_ce_tb;
       program_symbol(first);
       wait_edge(next_header - 40);
       wait (!ring.busy);
+
+      // the write goes out on the next ring edge
+      do
+        @(posedge ring_clk);
+      while (core_edge_distance($realtime + (1 + REQUEST_RING_EDGES) * RING_PERIOD) < WRITE_MARGIN);
+
       sent = ring.packets_sent;
       fork
         write_expect(REG_DMRS_ID, racing, KIND_RESPONSE);
         begin
+          real request_edge;
+          longint write_edge;
           wait (ring.packets_sent != sent);
-          events[e].header = core_edge_after(6) + 3 + d;
+          request_edge = ring.packet_edge + REQUEST_RING_EDGES * RING_PERIOD;
+          if (core_edge_distance(request_edge) < WRITE_MARGIN)
+            error($sformatf("DMRS_ID write launched at %0.3f ns: its request edge lies within %0.1f ns of a core edge",
+                            ring.packet_edge, WRITE_MARGIN));
+          write_edge = core_edge_after_time(request_edge) + WRITE_CORE_EDGES - 1;
+          events[e].header = write_edge + d;
+          if (verbose)
+            $display("core %0d: DMRS_ID write performed in the cycle to core edge %0d, header at %0d",
+                     cycle, write_edge, events[e].header);
           wait_edge(events[e].header - 1);
           fork
             automatic int race_event = e;
@@ -2046,22 +2077,17 @@ module shuksan_ce_tb;
     wait (expected.size() == 0);
 
     line = "";
-    seen_old = 0;
-    seen_new = 0;
-    ordered = 1;
     for (int e = from; e < events.size(); e++) begin
+      int want;
       string taken;
+      want = int'(events[e].race >= 0);
       taken = events[e].outcome == 0 ? "old" : events[e].outcome == 1 ? "new" : "neither";
       line = {line, $sformatf(" %0d %s", events[e].race, taken)};
-      ordered &= !(seen_new && events[e].outcome == 0);
-      seen_old |= events[e].outcome == 0;
-      seen_new |= events[e].outcome == 1;
+      if (events[e].outcome != want)
+        error($sformatf("event %0d: header %0d cycles after the DMRS_ID write's cycle took %s, expected %s",
+                        e, events[e].race, taken, want == 1 ? "new" : "old"));
     end
-    $display("DMRS_ID write against the header, by offset:%s", line);
-    if (!ordered)
-      error("a header took the old DMRS_ID after an earlier header had taken the new one");
-    if (!seen_old || !seen_new)
-      error("the sweep did not cross the header snapshot, so the write's landing is not where the bench puts it");
+    $display("DMRS_ID write against the header, by the header's cycle less the write's:%s", line);
   endtask
 
   task automatic run_coefficients();

@@ -3,4 +3,4 @@
 # merged them into one register that drove all four partitions, and one net
 # from the strip to the north partitions reached 767.8 fF (R11). Apart, each
 # partition's register is placed below its own pins.
-setattr -set keep 1 shuksan_ce/w:near_* %ci1:+[Q] shuksan_ce/t:* %i
+setattr -set keep 1 shuksan_ce/w:near_* {%ci1:+[Q]} shuksan_ce/t:* %i
