@@ -1004,7 +1004,7 @@ The core is two partition dies and the vertical channel wide. Its height is
 the strip, two partition dies and the horizontal channel. The strip holds
 the top's own cells at a starting utilization of 45% (``STRIP_UTILIZATION``)
 and the two tables over the core's width, rounded up to whole rows, and is
-at least the 555 um of this plan (``STRIP_UM``). The same margin as in the
+at least the 563 um of this plan (``STRIP_UM``). The same margin as in the
 partition surrounds the core.
 
 The strip's starting utilization is lower than the partition's because the
@@ -1016,7 +1016,9 @@ in (R10). At 45% they were 59% full (R11).
 
 The top's own logic is 50,667 cells at synthesis, 43,079 without buffers
 and ties, against 19,000 in the first estimate, because the interpolator
-keeps one input a cycle (Interpolator rate). Its 634,184 um2 set the strip.
+keeps one input a cycle (Interpolator rate). With the pin registers kept
+apart for each partition (Top level), its cells take 646,999 um2, which
+set the strip (R12).
 
 .. list-table::
    :header-rows: 1
@@ -1028,24 +1030,24 @@ keeps one input a cycle (Interpolator rate). Its 634,184 um2 set the strip.
      - 2,888.64 um
      -
    * - Top's own cell area
-     - 634,184 um2
-     - R07
+     - 646,999 um2
+     - R12
    * - Table area, two tables of 784.48 by 118.78 um
      - 186,361 um2
      - macro view
-   * - Strip, (634,184 / 0.45 + 186,361) / 2,888.64 = 552.39 um,
+   * - Strip, (646,999 / 0.45 + 186,361) / 2,888.64 = 562.25 um,
        rounded up
-     - 555.66 um
+     - 563.22 um
      -
-   * - Core height, 555.66 + 2 x 635.04 + 29.82 um
-     - 1,855.56 um
+   * - Core height, 563.22 + 2 x 635.04 + 29.82 um
+     - 1,863.12 um
      -
    * - Die
-     - 2,908.80 by 1,878.24 um, 1.55:1, 5,463,425 um2
+     - 2,908.80 by 1,885.80 um, 1.54:1, 5,485,415 um2
      -
 
 The die stays within the frozen outline's 5,531,000 um2 (the
-specification's die-area goal) and is 1.55:1 against about 1.6:1. The
+specification's die-area goal) and is 1.54:1 against about 1.6:1. The
 next partition width on the strap spacings, 1,467.84 um, would give about
 1.62:1, but the height that the macro column leaves for its two channels
 would shrink from 201 to 186 um, and channel A would carry two pin rows in
