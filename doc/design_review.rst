@@ -309,9 +309,12 @@ the plan and the flow scripts.
    * - O7
      - No TopMetal2 strap crosses the 29.82 um horizontal channel, so
        TopMetal1 strap pieces there may connect to nothing.
-     - low
-     - Read on R12's grid.
-     - R12 sign-off LVS and IR drop.
+     - none
+     - No fault. The TopMetal2 straps stand at a pitch of 25.2 um, so one
+       VDD strap (1,204.74 to 1,210.74 um) and one VSS strap (1,229.94 to
+       1,235.94 um) cross the channel, and each TopMetal1 piece there
+       meets its own net's strap.
+     - R12 floorplan, and R12 sign-off LVS and IR drop.
    * - O8
      - The partition's die has 2,248 um2 of room below its goal, so 1% more
        cell area adds a row and breaks it.

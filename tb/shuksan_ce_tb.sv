@@ -56,17 +56,18 @@ module shuksan_ce_tb;
   localparam int ACT_PASSING = 5;
   localparam int ACT_COLLIDE = 6;
 
-  // headers meet a DMRS_ID write this many core cycles either side of its own
-  localparam int RACE_SPAN = 1;
+  // The idle cycle after a write's fourth flit decides it, and the node
+  // samples that cycle at the fifth ring edge after the one that launches
+  // the header flit.
+  localparam int DECIDE_RING_EDGES = 5;
 
-  // A register write is performed in the core cycle that ends at the fourth
-  // core edge after the ring edge at which the node raises its request, the
-  // sixth after the edge that launches the header flit. The bench keeps that
-  // ring edge WRITE_MARGIN away from every core edge, because a closer one
-  // may cost the synchronizer a cycle.
-  localparam int REQUEST_RING_EDGES = 6;
-  localparam int WRITE_CORE_EDGES = 4;
-  localparam real WRITE_MARGIN = 1.0;
+  // Every DMRS_ID write of the race sweep is launched by a ring edge that
+  // lies this window after a core edge. The ring period is close to 5.6 core
+  // periods, so the next 16 ring edges then stay at least 0.5 ns from every
+  // core edge and each write crosses into the core domain alike.
+  localparam real RACE_PHASE_LOW = 0.55;
+  localparam real RACE_PHASE_HIGH = 0.85;
+  localparam int RACE_PROBES = 12;
 
   // run options
   string test_name;
@@ -1961,12 +1962,11 @@ module shuksan_ce_tb;
     return core_edge_after_time(ring.packet_edge + ring_cycles * RING_PERIOD);
   endfunction
 
-  // distance from a time to the nearest core edge
-  function automatic real core_edge_distance(real at);
+  // time from the last core edge before a time
+  function automatic real core_phase(real at);
     real phase;
     phase = at - core_edge_time;
-    phase -= core_period * $floor(phase / core_period);
-    return phase < core_period - phase ? phase : core_period - phase;
+    return phase - core_period * $floor(phase / core_period);
   endfunction
 
   // The node's crossing puts a table read on the table in the cycle from the
@@ -2017,53 +2017,37 @@ module shuksan_ce_tb;
                cycle, t, w, table_of(events[e].sym), events[e - 1].release_at);
   endtask
 
-  // The headers of the sweep fall from RACE_SPAN core cycles before the
-  // cycle in which the DMRS_ID write is performed to RACE_SPAN after it. A
-  // header in the write's cycle or later must give its symbol the new
-  // DMRS_ID, an earlier one the old, each whole.
-  task automatic race_sweep(int first, int second);
-    int from;
-    string line;
-    longint next_header;
+  // One symbol of the race sweep. Its header is placed at the given
+  // offset from the first core edge after the ring edge that decides the
+  // DMRS_ID write, or two cycles after the write's response with late set.
+  task automatic race_probe(int first, int second, int offset, bit late, output int e);
+    int sent;
+    longint decided;
     logic [31:0] racing;
-    load_class(table_of(first), class_of(first));
-    load_class(table_of(second), class_of(second));
     racing = {15'b0, param(second, 3)[0], param(second, 2)[15:0]};
-    from = events.size();
-    next_header = events[from - 1].header + SPACING;
-    for (int d = -RACE_SPAN; d <= RACE_SPAN; d++) begin
-      int e;
-      int sent;
-      e = events.size();
-      events.push_back(new_event(first, next_header));
-      events[e].alternate = second;
-      events[e].race = d;
-      events[e].programmed = 1;
-      program_symbol(first);
-      wait_edge(next_header - 40);
-      wait (!ring.busy);
+    e = events.size();
+    events.push_back(new_event(first, events[e - 1].header + SPACING));
+    events[e].alternate = second;
+    events[e].programmed = 1;
+    program_symbol(first);
+    wait_edge(events[e - 1].header + SPACING);
+    wait (!ring.busy);
 
-      // the write goes out on the next ring edge
-      do
-        @(posedge ring_clk);
-      while (core_edge_distance($realtime + (1 + REQUEST_RING_EDGES) * RING_PERIOD) < WRITE_MARGIN);
+    // the write goes out on the next ring edge
+    do
+      @(posedge ring_clk);
+    while (!(core_phase($realtime + RING_PERIOD) inside {[RACE_PHASE_LOW:RACE_PHASE_HIGH]}));
 
-      sent = ring.packets_sent;
-      fork
-        write_expect(REG_DMRS_ID, racing, KIND_RESPONSE);
-        begin
-          real request_edge;
-          longint write_edge;
-          wait (ring.packets_sent != sent);
-          request_edge = ring.packet_edge + REQUEST_RING_EDGES * RING_PERIOD;
-          if (core_edge_distance(request_edge) < WRITE_MARGIN)
-            error($sformatf("DMRS_ID write launched at %0.3f ns: its request edge lies within %0.1f ns of a core edge",
-                            ring.packet_edge, WRITE_MARGIN));
-          write_edge = core_edge_after_time(request_edge) + WRITE_CORE_EDGES - 1;
-          events[e].header = write_edge + d;
-          if (verbose)
-            $display("core %0d: DMRS_ID write performed in the cycle to core edge %0d, header at %0d",
-                     cycle, write_edge, events[e].header);
+    sent = ring.packets_sent;
+    fork
+      write_expect(REG_DMRS_ID, racing, KIND_RESPONSE);
+      begin
+        wait (ring.packets_sent != sent);
+        if (!(core_phase(ring.packet_edge) inside {[RACE_PHASE_LOW:RACE_PHASE_HIGH]}))
+          error($sformatf("DMRS_ID write launched %0.3f ns after a core edge", core_phase(ring.packet_edge)));
+        decided = core_edge_after_time(ring.packet_edge + DECIDE_RING_EDGES * RING_PERIOD);
+        if (!late) begin
+          events[e].header = decided + offset;
           wait_edge(events[e].header - 1);
           fork
             automatic int race_event = e;
@@ -2071,23 +2055,84 @@ module shuksan_ce_tb;
             check_class(race_event);
           join_none
         end
-      join
-      next_header = events[e].header + SPACING;
+      end
+    join
+    if (late) begin
+      events[e].header = cycle + 2;
+      wait_edge(events[e].header - 1);
+      fork
+        automatic int race_event = e;
+        drive_symbol(race_event);
+        check_class(race_event);
+      join_none
     end
-    wait (expected.size() == 0);
+    events[e].race = int'(events[e].header - decided);
+    if (verbose)
+      $display("core %0d: DMRS_ID write decided before core edge %0d, header at %0d",
+               cycle, decided, events[e].header);
+    while (!events[e].released)
+      wait_cycles(50);
+  endtask
+
+  function automatic string race_outcome(int e);
+    return events[e].outcome == 0 ? "old" : events[e].outcome == 1 ? "new" : "neither";
+  endfunction
+
+  function automatic void race_expect(int e, int want);
+    if (events[e].outcome != want)
+      error($sformatf("event %0d: header %0d cycles after the core edge that follows the DMRS_ID write's deciding ring edge took %s, expected %s",
+                      e, events[e].race, race_outcome(e), want == 1 ? "new" : "old"));
+  endfunction
+
+  // The interface places the core cycle of a register write only between
+  // the ring edge that decides it and its response, so the bench checks the
+  // two ends and then finds the first header that takes the new DMRS_ID.
+  // Which header shares the write's own cycle is not visible at the ports,
+  // and the rule that such a header keeps the old value stays unchecked.
+  task automatic race_sweep(int first, int second);
+    int e;
+    int from;
+    int old_offset;
+    int new_offset;
+    string line;
+    load_class(table_of(first), class_of(first));
+    load_class(table_of(second), class_of(second));
+    from = events.size();
+
+    // header before the deciding ring edge
+    race_probe(first, second, -1, 0, e);
+    race_expect(e, 0);
+    old_offset = events[e].race;
+
+    // header after the response
+    race_probe(first, second, 0, 1, e);
+    race_expect(e, 1);
+    new_offset = events[e].race;
+
+    // first header with the new value
+    while (new_offset - old_offset > 1 && events.size() - from < RACE_PROBES - 2) begin
+      race_probe(first, second, (old_offset + new_offset) / 2, 0, e);
+      if (events[e].outcome == 0)
+        old_offset = events[e].race;
+      else if (events[e].outcome == 1)
+        new_offset = events[e].race;
+      else
+        break;
+    end
+    if (new_offset - old_offset != 1)
+      error($sformatf("the race sweep left offsets %0d to %0d undecided", old_offset, new_offset));
+
+    // both sides again, since every write crossed alike
+    race_probe(first, second, old_offset, 0, e);
+    race_expect(e, 0);
+    race_probe(first, second, new_offset, 0, e);
+    race_expect(e, 1);
 
     line = "";
-    for (int e = from; e < events.size(); e++) begin
-      int want;
-      string taken;
-      want = int'(events[e].race >= 0);
-      taken = events[e].outcome == 0 ? "old" : events[e].outcome == 1 ? "new" : "neither";
-      line = {line, $sformatf(" %0d %s", events[e].race, taken)};
-      if (events[e].outcome != want)
-        error($sformatf("event %0d: header %0d cycles after the DMRS_ID write's cycle took %s, expected %s",
-                        e, events[e].race, taken, want == 1 ? "new" : "old"));
-    end
-    $display("DMRS_ID write against the header, by the header's cycle less the write's:%s", line);
+    for (int i = from; i < events.size(); i++)
+      line = {line, $sformatf(" %0d %s", events[i].race, race_outcome(i))};
+    $display("DMRS_ID write against the header, by core edges after the deciding ring edge:%s", line);
+    $display("DMRS_ID write: last header with the old value at %0d, first with the new at %0d", old_offset, new_offset);
   endtask
 
   task automatic run_coefficients();
@@ -2179,7 +2224,7 @@ module shuksan_ce_tb;
       "registers": budget_cycles = 70000 + ((symbols < 6 ? 6 : symbols) + 4) * SPACING;
       "broken": budget_cycles = 60000 + 10 * SPACING;
       "ring": budget_cycles = 90000 + 4 * SPACING;
-      "coefficients": budget_cycles = 60000 + (symbols + 2*RACE_SPAN + 1) * SPACING;
+      "coefficients": budget_cycles = 60000 + (symbols + 2*RACE_PROBES) * SPACING;
       default: budget_cycles = 70000 + 19 * SPACING;
     endcase
     fork
