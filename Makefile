@@ -90,6 +90,7 @@ $(BUILD)/ce_antenna/results/6_final.odb:
 
 floorplan-check:
 	$(OPENROAD) $(PROJECT)/tests/floorplan/check.tcl
+	$(OPENROAD) $(PROJECT)/tests/floorplan/pins.tcl
 
 # constraints and taps of the placed level, before routing
 early:
@@ -149,7 +150,7 @@ signoff:
 
 own-checks:
 	tests/xcheck/run.sh
-	$(OPENROAD) $(PROJECT)/tests/floorplan/check.tcl
+	$(MAKE) --no-print-directory floorplan-check
 	python3 tests/scan/scan_shift.py ce_antenna
 	python3 tests/scan/scan_shift.py shuksan_ce
 	python3 tests/traces/compare_traces.py

@@ -461,6 +461,16 @@ toggles the select for the next symbol and sets swap pending, which clears
 when a ``tone_start`` latches the new select. Two swap requests before the
 next ``tone_start`` cancel each other.
 
+The core cycle in which a write is performed is not given at the ports. It
+follows the ``ring_clk`` edge that samples the idle cycle ending the request,
+through the synchronizers of the ring node, so it moves with the phase of the
+two clocks. For one write the ports fix the following. A ``tone_start``
+sampled at a ``core_clk`` edge no later than that ``ring_clk`` edge leaves
+its symbol with the old value, and one sampled after the first flit of the
+write's response has left gives its symbol the new value. In between, each
+symbol takes the old or the new value whole, and once a symbol has taken the
+new value every later symbol does.
+
 Every ``tone_start`` latches the registers and the select and clears swap
 pending, whether its symbol is then accepted or dropped, and also when it
 discards an open ingest. A dropped symbol uses nothing that it latched. The
