@@ -52,13 +52,8 @@ export MACRO_TABLE0 = *coef*0*u_macro
 export MACRO_TABLE1 = *coef*1*u_macro
 export MACRO_KEEPOUT_UM = 5
 export ESTIMATOR_PATTERN = u_dse/*
-# about 65% of the region for the estimator's 173,000 um2 of cells (R05)
-export ESTIMATOR_REGION_UM = 560
-export INTERPOLATOR_PATTERNS = u_interp/* u_xbar.* u_out.*
-export INTERPOLATOR_DENSITY = 0.70
-# Both regions stop this far below the strip's north edge, about 20 rows
-# for the registers beside the partitions' pins.
-export REGION_NORTH_BAND_UM = 80
+# about 62% of the region for the estimator's 168,000 um2 of cells (R12)
+export ESTIMATOR_REGION_UM = 480
 export MAKE_TRACKS = $(FLOW)/shuksan_ce/make_tracks.tcl
 export TAPCELL_TCL = $(FLOW)/cut_rows.tcl
 export PDN_TCL = $(FLOW)/shuksan_ce/pdn.tcl

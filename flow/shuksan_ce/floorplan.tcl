@@ -67,65 +67,18 @@ foreach name {u_ant0 u_ant1 u_ant2 u_ant3} {
   odb::dbObstruction_create $block $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
-# The interpolator, with its coefficient registers, the crossbar's FIFO
-# and the output stage, is held to a region beside the coefficient tables
-# and the estimate pins. Left free, its adder rows spread over 1,000 um of
-# the strip, and the sum_rows to rounded paths missed setup by 0.14 to
-# 2.02 ns after placement, depending on where the long wires fell (R11a,
-# R11). The region takes the band between the tables and the strip west of
-# them, less a band along the strip's north edge that is left to the
-# registers beside the east partitions' pins. It is sized for the group's
-# cells at INTERPOLATOR_DENSITY.
-set keepout $::env(MACRO_KEEPOUT_UM)
-set band_ly [expr {$core_ly + $table_height + $keepout}]
-set band_uy [expr {$upper_y - $keepout}]
-set north_band $::env(REGION_NORTH_BAND_UM)
-set interpolator_area 0.0
-set interpolator_cells {}
-foreach inst [$block getInsts] {
-  foreach pattern $::env(INTERPOLATOR_PATTERNS) {
-    if {[string match $pattern [$inst getName]]} {
-      set master [$inst getMaster]
-      set interpolator_area [expr {$interpolator_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-      lappend interpolator_cells $inst
-      break
-    }
-  }
-}
-if {[llength $interpolator_cells] == 0} {
-  utl::error FLW 827 "no instance matches $::env(INTERPOLATOR_PATTERNS)"
-}
-set band_area [expr {($core_ux - $table_x) * ($band_uy - $band_ly)}]
-set west_width [expr {($interpolator_area / $::env(INTERPOLATOR_DENSITY) - $band_area) / ($strip - $north_band)}]
-set interpolator_lx [expr {$site * round(($table_x - $west_width) / $site)}]
-utl::info FLW 828 [format "interpolator region: %d cells, %.0f um2, from x = %.2f um" \
-  [llength $interpolator_cells] $interpolator_area $interpolator_lx]
-
-set region [odb::dbRegion_create $block interpolator]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [ord::microns_to_dbu $interpolator_lx] [ord::microns_to_dbu $core_ly] \
-  [ord::microns_to_dbu $table_x] [ord::microns_to_dbu [expr {$core_ly + $strip - $north_band}]]
-odb::dbBox_create $region [ord::microns_to_dbu $table_x] [ord::microns_to_dbu $band_ly] \
-  [ord::microns_to_dbu $core_ux] [ord::microns_to_dbu $band_uy]
-set group [odb::dbGroup_create $region interpolator]
-foreach inst $interpolator_cells {
-  $group addInst $inst
-}
-
 # The delay-spread estimator takes the four partitions' taps, which all
 # arrive at the central channel's mouth. Its cells are held to a region of
-# the strip that ends at the interpolator's, because left free its lanes
-# spread over 700 um of the strip and into the channels. Global placement
-# keeps other cells out of the region although it is inclusive, so the
-# region is sized for the estimator alone (ESTIMATOR_REGION_UM). It stops
-# short of the strip's north edge as the interpolator's does, which leaves
-# the band under u_ant0's pins to the west partitions' registers.
+# the strip below that channel, because left free its lanes spread over
+# 700 um of the strip and into the channels. Global placement keeps other
+# cells out of the region although it is inclusive, so the region is sized
+# for the estimator alone (ESTIMATOR_REGION_UM).
 set estimator_width $::env(ESTIMATOR_REGION_UM)
-set estimator_lx [expr {$interpolator_lx - $estimator_width}]
+set estimator_lx [expr {$site * round(($east_x - $channel_x / 2 - $estimator_width / 2) / $site)}]
 set region [odb::dbRegion_create $block estimator]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [ord::microns_to_dbu $estimator_lx] [ord::microns_to_dbu $core_ly] \
-  [ord::microns_to_dbu $interpolator_lx] [ord::microns_to_dbu [expr {$core_ly + $strip - $north_band}]]
+  [ord::microns_to_dbu [expr {$estimator_lx + $estimator_width}]] [ord::microns_to_dbu [expr {$core_ly + $strip}]]
 set group [odb::dbGroup_create $region estimator]
 foreach inst [$block getInsts] {
   if {[string match $::env(ESTIMATOR_PATTERN) [$inst getName]]} {
