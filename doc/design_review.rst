@@ -183,10 +183,14 @@ R12), whose record gives the figures.
        1.158 ns on 87 endpoints, their registers up to 1,000 um apart in
        the strip.
      - high
-     - The interpolator, its coefficient registers, the crossbar's FIFO
-       and the output stage are held to a region beside the coefficient
-       tables and the estimate pins, sized for its cells at 70%.
-     - Placed and routed timing of R12.
+     - Open. A region that held the interpolator, its coefficient
+       registers, the crossbar's FIFO and the output stage beside the
+       coefficient tables placed at -3.37 ns against -1.52 ns without it,
+       and with the estimator's region as well global placement did not
+       converge (plan, section Top level). The top is placed without it,
+       and the remaining fix is a pipeline stage inside the tap-pair
+       products, which changes the frozen RTL.
+     - Placement trials of R12, and the routed timing of R12.
    * - D4
      - The bus ``near_sym_gold_x1`` to the north partitions reaches
        767.8 fF, since synthesis merged the four partitions' copies of each
@@ -273,9 +277,10 @@ the plan and the flow scripts.
        band under ``u_ant0``'s pins, where the west partitions' registers
        must sit.
      - medium
-     - The region stops 80 um below the strip's north edge, as the
-       interpolator's does, and is 560 um wide to stay about 65% full.
-     - R12 placement.
+     - Withdrawn with the interpolator's region. The estimator's region
+       stands under the central channel again, where the taps arrive, as
+       in R11.
+     - Placement trials of R12.
    * - O3
      - The tone contract bounds the last tone only from the first one, so
        a symbol whose tones run from 7,000 to 12,000 cycles after its

@@ -635,31 +635,31 @@ net ran from the strip over ``u_ant0`` to both north partitions at up to
 its own drivers at the strip's north edge, below its buses, and repair
 sizes them for their run.
 
-The interpolator, with its coefficient registers, the crossbar's FIFO and
-the output stage (``u_interp/*``, ``u_xbar.*``, ``u_out.*``), is held to a
-region beside the coefficient tables and the estimate pins for global
-placement. Left free, its adder rows spread over 1,000 um of the strip, and
-its ``sum_rows`` to ``rounded`` paths missed setup by 0.14 ns in one
-placement and by 2.02 ns in the next, depending on where the long wires
-fell (R11a, R11). The region takes the band between the tables and the
-strip west of them, except a band 80 um high along the strip's north edge
-(``REGION_NORTH_BAND_UM``), which is left to the registers below the east
-partitions' pins. Its width is found from the group's cell area at the
-floorplan, so that the region is 70% full (``INTERPOLATOR_DENSITY``).
-
 The delay-spread estimator receives the taps of all four partitions, whose
 ``cir_`` pins all lie near the central channel. For global placement its
-cells (``u_dse/*``) are held to a region 560 um wide (``ESTIMATOR_REGION_UM``)
-that ends at the interpolator's region. It stops below the same north band,
-which lies under ``u_ant0``'s pins and is left to the west partitions'
-registers. Both regions are inclusive, but global placement keeps other
-cells out of them, so each is sized for its own group, the estimator's
-about 65% full.
+cells (``u_dse/*``) are held to a region 480 um wide (``ESTIMATOR_REGION_UM``)
+that spans the strip's height below that channel. The region is inclusive,
+but global placement keeps other cells out of it, so it is sized for the
+estimator alone, about 62% full.
+
 At 800 um the estimator's region stood half empty while the strip beside it
-packed solid (R06). Both are removed before the repair that follows global
+packed solid (R06). It is removed before the repair that follows global
 placement (``flow/shuksan_ce/release_region.tcl``), because detailed
 placement keeps every cell outside a region's group out of the region, and
-the buffers that repair puts on the groups' nets would be stranded there.
+the buffers that repair puts on the group's nets would be stranded there.
+
+The interpolator is placed freely. Its adder rows then spread over the
+strip, and its paths from the coefficient registers into the tap-pair
+products miss setup after placement by an amount that changes from one
+placement to the next (R11a, R11, R12). A second region that held the
+interpolator, its coefficient registers, the crossbar's FIFO and the output
+stage beside the coefficient tables was tried in R12's trials and dropped.
+With both regions, global placement did not converge, and its
+timing-driven repair stopped on nets into a region (RSZ-2008). With the
+interpolator's region alone, placement ended 3.37 ns short against 1.52 ns
+without it, because the region spread the group over 1,750 um of the strip
+as well. The remaining remedy is a pipeline stage inside the tap-pair
+products, which changes the frozen RTL.
 
 Tones and estimates share the south edge, and the ring and test pins use the
 west edge. The south pins are on Metal4 and the west pins on Metal3. Each
