@@ -40,8 +40,11 @@ if {abs($spans - round($spans)) > 1e-6} {
 }
 set core_width [expr {2 * $partition_width + $channel_x}]
 set needed [expr {($cell_area / $::env(STRIP_UTILIZATION) + $macro_area) / $core_width}]
-set strip [expr {$row * ceil(max($::env(STRIP_UM), $needed) / $row)}]
-set core_height [expr {$strip + 2 * $partition_height + $channel_y}]
+# The horizontal channel is no whole number of rows, and the floorplan
+# takes the core down to whole rows, which cut R12's first strip to
+# 559.86 um. The core is rounded up instead, and the strip takes the rest.
+set core_height [expr {$row * ceil((max($::env(STRIP_UM), $needed) + 2 * $partition_height + $channel_y) / $row)}]
+set strip [expr {$core_height - 2 * $partition_height - $channel_y}]
 if {$needed > $::env(STRIP_UM)} {
   utl::warn FLW 805 [format "top cells need a strip of %.0f um, above the plan's %s um" $needed $::env(STRIP_UM)]
 }
