@@ -1001,11 +1001,12 @@ Top-level size
 
 The top's die follows from the partitions (``flow/shuksan_ce/size.tcl``).
 The core is two partition dies and the vertical channel wide. Its height is
-the strip, two partition dies and the horizontal channel. The strip holds
-the top's own cells at a starting utilization of 45% (``STRIP_UTILIZATION``)
-and the two tables over the core's width, rounded up to whole rows, and is
-at least the 563 um of this plan (``STRIP_UM``). The same margin as in the
-partition surrounds the core.
+the strip, two partition dies and the horizontal channel, rounded up to
+whole rows. The strip holds the top's own cells at a starting utilization
+of 45% (``STRIP_UTILIZATION``) and the two tables over the core's width,
+and is at least the 563 um of this plan (``STRIP_UM``). Since the
+horizontal channel is no whole number of rows, the strip takes what the
+rounding adds. The same margin as in the partition surrounds the core.
 
 The strip's starting utilization is lower than the partition's because the
 count at synthesis leaves out the scan flops' larger cells, the tables'
@@ -1035,15 +1036,17 @@ set the strip (R12).
    * - Table area, two tables of 784.48 by 118.78 um
      - 186,361 um2
      - macro view
-   * - Strip, (646,999 / 0.45 + 186,361) / 2,888.64 = 562.25 um,
-       rounded up
-     - 563.22 um
+   * - Strip for the cells, (646,999 / 0.45 + 186,361) / 2,888.64 um
+     - 562.25 um
      -
-   * - Core height, 563.22 + 2 x 635.04 + 29.82 um
-     - 1,863.12 um
+   * - Core height, 563 + 2 x 635.04 + 29.82 um, rounded up to rows
+     - 1,863.54 um
+     -
+   * - Strip, the core height less 2 x 635.04 + 29.82 um
+     - 563.64 um
      -
    * - Die
-     - 2,908.80 by 1,885.80 um, 1.54:1, 5,485,415 um2
+     - 2,908.80 by 1,886.22 um, 1.54:1, 5,486,637 um2
      -
 
 The die stays within the frozen outline's 5,531,000 um2 (the
