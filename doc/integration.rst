@@ -23,14 +23,12 @@ build are given in the shuksan_ce port record, and those of the partition
 in the ce_antenna port record. Both records are regenerated from each
 routed database by ``flow/port_record.tcl`` (``make port-record``), and
 ``make handoff`` writes them again beside the views. The records in the
-repository are those of R11 and R11p, which were built on an earlier
-outline, so their coordinates and strap positions move with the release
-run.
+repository are those of R12 and R12p.
 
 .. figure:: ../runs/shuksan_ce_routed.png
-   :alt: routed top level of R11
+   :alt: routed top level of R12
 
-   The routed top level of R11, with the strip along the south edge and
+   The routed top level of R12, with the strip along the south edge and
    the two coefficient tables at its east end.
 
 Clocks
@@ -50,7 +48,7 @@ mode. The constraints define no other clock. The gated clocks behind the
      - Drives
      - Enters
      - Layer
-     - R11 position (um)
+     - R12 position (um)
    * - ``core_clk``
      - 7.142 ns (140 MHz)
      - 40 ns (25 MHz)
@@ -58,14 +56,14 @@ mode. The constraints define no other clock. The gated clocks behind the
        partitions
      - south edge, on the die's centre line
      - Metal4
-     - 1357.440, 0.600
+     - 1454.400, 0.600
    * - ``ring_clk``
      - 40 ns (25 MHz)
      - unchanged
      - the ring side of the ring node and scan chain 23
      - west edge, lowest pin beside the strip
      - Metal3
-     - 0.600, 28.980
+     - 0.600, 28.560
 
 Each partition has a tree of its own from its ``core_clk`` pin, which lies
 on the partition's south edge on Metal4. The top's tree drives the top's
@@ -337,8 +335,7 @@ the top's floorplan (``flow/shuksan_ce/power_sources.tcl``).
 
 The top's grid is built in ``flow/shuksan_ce/pdn.tcl`` and the
 partition's in ``flow/ce_antenna/pdn.tcl``. The strap positions of a
-routed build are in the port records. R11p was built before the strap
-pitch was set for the release outline, so its record shows other columns.
+routed build are in the port records.
 
 The specification's static IR limit is 3% per rail. The drops of the two
 levels add, so the limit is shared equally and each level's limits file
