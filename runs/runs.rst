@@ -269,3 +269,45 @@ Routed figures are sign-off's, on its own extraction.
      - -0.035
      - 4 TopMetal1 faults in sign-off's routing check, 3 in its DRC
      - 57.2% of the die less the partitions
+   * - R12a to R12i
+     - ``shuksan_ce``
+     - global placement with an interpolator region, on placed partition
+       views
+     - not reached
+     -
+     - not judged
+     - repair stopped (RSZ-2008) or placement diverged
+     - 2,908.80 x 1,885.80 um
+   * - R12j
+     - ``shuksan_ce``
+     - detailed placement, interpolator region only
+     - -3.370
+     - -48.65
+     - not judged
+     - not run
+     - 2,908.80 x 1,885.80 um
+   * - R12k
+     - ``shuksan_ce``
+     - detailed placement, estimator region under the central channel only
+     - -1.522
+     - -12.26
+     - not judged
+     - not run
+     - 2,908.80 x 1,885.80 um
+   * - R12p
+     - ``ce_antenna``
+     - routed with GDS on the second outline, 2.3:1, input diodes
+     - +0.345
+     - 0.0
+     - +0.079
+     - DRC clean; @@R12P_VERDICT@@
+     - 1,429.44 x 635.04 um, 228,400 um2 of cells
+   * - R12
+     - ``shuksan_ce``
+     - routed with GDS on the second outline, kept pin registers, routed
+       repair
+     - @@R12_WNS@@
+     - @@R12_TNS@@
+     - @@R12_HOLD@@
+     - @@R12_DRC@@
+     - 2,908.80 x 1,886.22 um, 1.54:1
