@@ -25,7 +25,7 @@ routed database by ``flow/port_record.tcl`` (``make port-record``), and
 ``make handoff`` writes them again beside the views. The records in the
 repository are those of R12 and R12p.
 
-.. figure:: ../runs/shuksan_ce_routed.png
+.. figure:: ../runs/r12_shuksan_ce_routed.png
    :alt: routed top level of R12
 
    The routed top level of R12, with the strip along the south edge and
@@ -280,11 +280,10 @@ both levels list the scan ports as inserted by the layout stage, with
      - ``ring_clk``
      - the top's ring-side registers
 
-A chain holds at most 1,000 flops. In R11 each partition chain holds 305
-flops, and the longest chain at the top's ports 783. The scan shift
+A chain holds at most 1,000 flops. In R12 each partition chain holds 305
+flops, and the longest chain at the top's ports 821. The scan shift
 simulation (``tests/scan/scan_shift.py``) passed through every chain of the
-final netlists of both levels in that run. The lengths of the release
-build will be in its run record.
+final netlists of both levels in R12p and R12.
 
 ``test_mode`` and ``scan_en`` are static inputs on the west edge, and the
 scan ports ``scan_in[23:0]`` and ``scan_out[23:0]`` follow them northwards
@@ -352,16 +351,17 @@ is not part of this budget.
      - Top
      - Run
    * - Static IR drop, worst rail
-     - 0.21%
-     - 0.25%
-     - R11p, R11
+     - 0.18%
+     - 0.28%
+     - R12p, R12
    * - Power in the sustained workload, sign-off's typical corner
-     - 15.16 mW each
+     - 14.77 mW each
      - 94.5 mW in all
-     - R11p, R11
+     - R12p, R11
 
-The figures of the release build will be in its run record and in the
-runs table (Runs).
+R12's sign-off of the top did not run the power check, so the top's power
+is R11's, on the first outline. The release build's figures are in its
+run record and in the runs table (Runs).
 
 Routing layers and abstracts
 ----------------------------

@@ -177,3 +177,125 @@ met.
                     final ... -0.697 ... u_interp/g_lane\[0\].g_part\[0\].sum_rows\[24\]$_DFF_P_/D
                     [INFO FLW-0825] 177 cells added or resized
                     [INFO FLW-0831] 482 nets routed again
+
+Sign-off of the top ran without DRC, the bench, mutants, coverage and gate
+simulation, since the top's route ended four hours into the session. CI
+runs the bench, mutants and coverage on every landing. Setup misses by
+1.143 ns on the same products, now on 132 endpoints. The path went from
+-0.086 ns at global route to -1.02 ns on the flow's extraction of the
+detailed route, and the routed repair took it to -0.697 ns there. Hold misses by 0.020 ns at 14 tone inputs of
+``u_tone_pipe``, where the port budget's minimum delay is zero. The
+electrical misses fell from 93 slew and 27 capacitance pins to 10 and 3,
+and the largest load from 767.8 to 613.9 fF, now that each north
+partition has its own pin registers. TopMetal1 no longer meets the ends
+of the top's straps at the partitions' edge. Three shorts remain where a
+bus to ``u_ant2`` jogs across one of ``u_ant3``'s straps, which the router
+left after the routed repair's reroutes. Sign-off's own antenna check
+fails on 8 nets, because the repair's last passes over the violating nets
+route without repairing antennas after them.
+
+.. code-block:: text
+
+   R12  OPEN  slack  setup/func/slow_1p08V_125C: -1.1431 ns,
+              u_interp/selected[117]$_DFF_P_/Q to u_interp/g_lane[1].g_part[0].sum_rows[75]$_DFF_P_/D;
+              132 of 12386 endpoints miss, by 25.68 ns in all
+              hold/func/fast_1p32V_m40C: -0.019891 ns, tone2_data[19] to u_tone_pipe.pin_data[67]$_DFF_P_/D
+        OPEN  electrical  slew/func/slow_1p08V_125C: 10 pins over; worst rd_data[53]$_DFF_P_/D 2.985 ns
+              capacitance/func/slow_1p08V_125C: 3 pins over; worst place20463/X 613.9 fF
+        FAIL  antenna  8 nets break an antenna rule: u_interp/net23264 on Metal3 (ratio 440.20)
+        OPEN  routing  rules/Short/TopMetal1: 3 ... near_sym_gold_x2[75] at 1876.800 654.000 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R11
+     - R12
+   * - Die
+     - 2,714.40 x 2,037.42 um, 1.33:1
+     - 2,908.80 x 1,886.22 um, 1.54:1
+   * - Horizontal channel
+     - 60 um
+     - 29.82 um
+   * - Setup, slow corner
+     - -1.158 ns, 87 endpoints
+     - -1.143 ns, 132 endpoints
+   * - Hold, fast corner
+     - -0.035 ns, 46 endpoints
+     - -0.020 ns, 14 endpoints
+   * - Slew and capacitance pins over
+     - 93 and 27, worst 767.8 fF
+     - 10 and 3, worst 613.9 fF
+   * - TopMetal1 faults in sign-off's routing check
+     - 4, at the ends of the top's straps
+     - 3, over a partition's strap
+   * - Sign-off's antenna check
+     - passed
+     - 8 nets over
+   * - Scan chains, longest at the top
+     - 783 flops
+     - 821 flops
+   * - Utilization, die less the partitions
+     - 57.2%
+     - 60.1%, cells and macros
+
+The layouts are in ``runs/r12_shuksan_ce_routed.png`` and
+``runs/r12_ce_antenna_routed.png``.
+
+Wall time by stage
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - R12p
+     - R12
+   * - Synthesis
+     - 27 s
+     - 79 s
+   * - Floorplan
+     - 6 s
+     - 18 s
+   * - Placement
+     - 114 s
+     - 492 s
+   * - Clock tree
+     - 34 s
+     - 927 s
+   * - Global route
+     - 156 s
+     - 548 s
+   * - Detailed route and ECO
+     - 2,949 s
+     - 11,655 s
+   * - Fill, GDS and report
+     - 74 s
+     - 216 s
+   * - Whole run
+     - 58 min
+     - 3 h 56 min
+
+Repeatability
+-------------
+
+The partition's global placement, resizing and detailed placement gave
+the same databases, by their checksums, in R12p at eight threads and in
+two runs at seven threads, the trials' and CI's. The stages after
+placement were not run twice, so R11p's divergence in the ECO rounds is
+neither confirmed nor ruled out here.
+
+.. code-block:: text
+
+   R12p (8 threads)   3_3_place_gp 0d6bcb8a864300dd08df  3_5_place_dp 9e60c89ff7cdb747f9ef
+   trial (7 threads)  3_3_place_gp 0d6bcb8a864300dd08df  3_5_place_dp 9e60c89ff7cdb747f9ef
+   CI (7 threads)     3_3_place_gp 0d6bcb8a864300dd08df  3_5_place_dp 9e60c89ff7cdb747f9ef
+
+Not run or unchecked
+--------------------
+
+Sign-off's DRC of the top, and its power and gate-simulation checks, were
+not run on R12. The release was not made by one ``make signoff``: the
+stages ran one by one from a clean checkout, and the partition's sign-off
+ran beside the top's flow. The partition's first sign-off had no copy of
+the locked limits beside the checkout. @@NOTRUN@@

@@ -306,8 +306,8 @@ Routed figures are sign-off's, on its own extraction.
      - ``shuksan_ce``
      - routed with GDS on the second outline, kept pin registers, routed
        repair
-     - @@R12_WNS@@
-     - @@R12_TNS@@
-     - @@R12_HOLD@@
-     - @@R12_DRC@@
+     - -1.143
+     - -25.68
+     - -0.020
+     - 3 TopMetal1 shorts in sign-off's routing check; DRC not run
      - 2,908.80 x 1,886.22 um, 1.54:1

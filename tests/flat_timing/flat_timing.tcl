@@ -11,7 +11,7 @@ set out_dir [file normalize [setting OUT_DIR $build/flat_timing]]
 set modes [setting MODES {func shift capture}]
 
 # netlist and placement-estimated SPEF of one database, under openroad
-if {[info commands ::ord::get_db] ne ""} {
+if {[info commands ::ord::get_db] ne "" && [info exists ::env(FLAT_ESTIMATE_ODB)]} {
   read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
   read_db $::env(FLAT_ESTIMATE_ODB)
   source $platform/setRC.tcl
