@@ -1135,10 +1135,12 @@ RTL freeze
 ----------
 
 The RTL is frozen at the state of commit ``5aab749``, the last to change
-``rtl/``. The partition passed its whole sign-off on it (R08, R11p), and
-both levels are built from it to GDS by ``make`` (R09, R11). A later change to the RTL
-needs a reason from a report, a review or a failing test, and the run that
-gave it.
+``rtl/``. The partition passed its whole sign-off on it (R08, R11p, R12p),
+and both levels are built from it to GDS by ``make`` (R09, R11, R12). A
+later change to the RTL needs a reason from a report, a review or a failing
+test, and the run that gave it. The interpolator's setup miss (R12) is such
+a reason, for a pipeline stage or a copy of the coefficient registers for
+each part.
 
 .. list-table::
    :header-rows: 1
@@ -1148,15 +1150,15 @@ gave it.
      - Measured utilization
      - Run
    * - ``ce_antenna``
-     - die 1,332.00 by 680.40 um, core 1,311.84 by 657.72 um
-     - 60.0% of the core for cells and macros, 42.4% of the core less the
+     - die 1,429.44 by 635.04 um, core 1,409.28 by 612.36 um
+     - 59.9% of the core for cells and macros, 42.3% of the core less the
        macros and their halos for cells
-     - R11p, routed
+     - R12p, routed
    * - ``shuksan_ce``
-     - die 2,714.40 by 2,037.42 um, core 2,694.24 by 2,014.74 um
-     - 53.1% of the die less the partitions, the tables and their halos for
-       the top's own cells, 57.2% with the tables
-     - R11, routed
+     - die 2,908.80 by 1,886.22 um, core 2,888.64 by 1,863.54 um
+     - 56.3% of the die less the partitions, the tables and their halos for
+       the top's own cells, 60.1% with the tables
+     - R12, routed
 
 The utilization figures come from ``tests/utilization/utilization.tcl``. The
 top's free area includes the channels, which hold no rows.

@@ -300,7 +300,7 @@ Routed figures are sign-off's, on its own extraction.
      - +0.345
      - 0.0
      - +0.079
-     - DRC clean; @@R12P_VERDICT@@
+     - DRC clean; SIGNOFF PASS
      - 1,429.44 x 635.04 um, 228,400 um2 of cells
    * - R12
      - ``shuksan_ce``
