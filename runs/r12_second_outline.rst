@@ -197,7 +197,8 @@ of the top's straps at the partitions' edge. Three shorts remain where a
 bus to ``u_ant2`` jogs across one of ``u_ant3``'s straps, which the router
 left after the routed repair's reroutes. Sign-off's own antenna check
 fails on 8 nets, because the repair's last passes over the violating nets
-route without repairing antennas after them.
+route without repairing antennas after them. LVS reads the shorts as one,
+and passes its other items once run after the partition's sign-off.
 
 .. code-block:: text
 
@@ -209,6 +210,7 @@ route without repairing antennas after them.
               capacitance/func/slow_1p08V_125C: 3 pins over; worst place20463/X 613.9 fF
         FAIL  antenna  8 nets break an antenna rule: u_interp/net23264 on Metal3 (ratio 440.20)
         OPEN  routing  rules/Short/TopMetal1: 3 ... near_sym_gold_x2[75] at 1876.800 654.000 um
+        OPEN  lvs  10 of 11 items passed; 1 short: VSS with near_cfg_port_enable[11] with near_sym_gold_x2[75]
 
 .. list-table::
    :header-rows: 1
