@@ -52,8 +52,8 @@ module ce_interp
 
   logic                                 window_clk;
   logic                                 pipe_clk;
-  logic [TAPS-1:0][31:0]                window;
-  logic [1:0][TAPS-1:0][15:0]           selected;
+  logic [1:0][TAPS-1:0][31:0]           window;
+  logic [1:0][1:0][TAPS-1:0][15:0]      selected;
   logic                                 valid_window;
   logic                                 valid_pair;
   logic                                 valid_sum;
@@ -147,16 +147,21 @@ module ce_interp
 
   // Comb 0 enters at the top of the window and comb 1 at the bottom, so
   // that tap j always meets window[j] and comb 1 gets the taps reversed.
+  // Each lane keeps its own window and each lane and part its own
+  // coefficients, so that the four product groups share no register and
+  // can be placed apart. The flow keeps the copies from being merged.
   always_ff @(posedge window_clk) begin
-    for (int k = 0; k < TAPS; k++) begin
-      if (event_comb) begin
-        window[k] <= (k == 0) ? in_word : (first ? 32'd0 : window[(k + TAPS - 1) % TAPS]);
-      end else begin
-        window[k] <= (k == TAPS - 1) ? in_word : (first ? 32'd0 : window[(k + 1) % TAPS]);
+    for (int l = 0; l < 2; l++) begin
+      for (int k = 0; k < TAPS; k++) begin
+        if (event_comb) begin
+          window[l][k] <= (k == 0) ? in_word : (first ? 32'd0 : window[l][(k + TAPS - 1) % TAPS]);
+        end else begin
+          window[l][k] <= (k == TAPS - 1) ? in_word : (first ? 32'd0 : window[l][(k + 1) % TAPS]);
+        end
       end
+      selected[l][0] <= coefficient[l][position];
+      selected[l][1] <= coefficient[l][position];
     end
-    selected[0] <= coefficient[0][position];
-    selected[1] <= coefficient[1][position];
     last_window <= last_event;
     antenna_window <= first ? receive_antenna : stream_antenna;
     port_window <= first ? receive_port : stream_port;
@@ -194,10 +199,10 @@ module ce_interp
         logic [33:0] carry;
 
         ce_interp_pair u_pair (
-          .sample0      (window[2 * q][16 * (1 - part) +: 16]),
-          .sample1      (window[2 * q + 1][16 * (1 - part) +: 16]),
-          .coefficient0 (selected[l][2 * q]),
-          .coefficient1 (selected[l][2 * q + 1]),
+          .sample0      (window[l][2 * q][16 * (1 - part) +: 16]),
+          .sample1      (window[l][2 * q + 1][16 * (1 - part) +: 16]),
+          .coefficient0 (selected[l][part][2 * q]),
+          .coefficient1 (selected[l][part][2 * q + 1]),
           .sum          (sum),
           .carry        (carry)
         );

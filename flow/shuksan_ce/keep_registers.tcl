@@ -4,3 +4,9 @@
 # from the strip to the north partitions reached 767.8 fF (R11). Apart, each
 # partition's register is placed below its own pins.
 setattr -set keep 1 shuksan_ce/w:near_* {%ci1:+[Q]} shuksan_ce/t:* %i
+
+# The interpolator's window and coefficient copies (one window per lane,
+# one coefficient set per lane and part) load equal values and would be
+# merged the same way, tying the four product groups together again.
+set interpolator {ce_interp$*}
+setattr -set keep 1 $interpolator/w:window $interpolator/w:selected {%ci1:+[Q]} $interpolator/t:* %i
