@@ -23,6 +23,13 @@ set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
 set ::env(SLEW_MARGIN) 30
 set ::env(CAP_MARGIN) 30
 
+# The route stage does not pass HOLD_SLACK_MARGIN on, so hold was repaired
+# to zero on the flow's extraction and missed by 0.020 ns at sign-off (R12).
+# A block may give the routed repair a hold margin (ECO_HOLD_MARGIN).
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
+}
+
 # The kit's deck read two of the partition's gates at 202.8 against 200
 # where check_antennas passed them (R11p), so the repairs here count from
 # nine tenths of the limit.
@@ -234,20 +241,28 @@ proc violating_nets {report} {
   return [lsort -unique $nets]
 }
 
+# These reroutes can break antenna rules again, and R12's last two left 8
+# nets over at sign-off, so each pass ends with an antenna repair.
 set report $::env(REPORTS_DIR)/5_route_drc.rpt
-for {set pass 1} {$pass <= 2} {incr pass} {
+for {set pass 1} {$pass <= 3} {incr pass} {
   set nets [violating_nets $report]
-  if {![llength $nets]} break
-  utl::info FLW 822 "routing [llength $nets] nets with violations again"
-  global_route -start_incremental
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  if {[llength $nets]} {
+    utl::info FLW 822 "routing [llength $nets] nets with violations again"
+    global_route -start_incremental
+    foreach net $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
     }
+    global_route -end_incremental -allow_congestion
+    detailed_route -output_drc $report -verbose 1 {*}$route_args
   }
-  global_route -end_incremental -allow_congestion
-  detailed_route -output_drc $report -verbose 1 {*}$route_args
+  if {[repair_antennas {*}$::antenna_args]} {
+    detailed_route -output_drc $report -verbose 1 {*}$route_args
+  } elseif {![llength $nets]} {
+    break
+  }
 }
 
 # The routed database is written next, without a further extraction, which

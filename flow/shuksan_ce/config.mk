@@ -101,6 +101,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW)/shuksan_ce/pre_global_route.tcl
 # any share held back costs a whole track, and the north partitions' buses
 # need both over the south partitions.
 export ROUTING_ADJUSTMENTS = Metal2 0.4 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0
+# shares for the global and detailed routers (pre_global_route.tcl)
+export GLOBAL_ROUTE_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0
 export SKIP_REPORT_METRICS = 1
 # The stage repairs on global-route parasitics, in two rounds, since the
 # tree's repair sized for estimated wires and the routed top without these
@@ -134,6 +136,7 @@ export ECO_FINAL_TIMING = 1
 # rebuffering stays off, as in the rest of the flow
 export ECO_SETUP_MOVES = unbuffer,sizeup,swap,clone,split
 export ECO_SETUP_MARGIN = 0.2
+export ECO_HOLD_MARGIN = 0.05
 
 # finishing
 # No metal fill at the top. The stock fill reads the partitions through

@@ -26,3 +26,32 @@ proc global_route {args} {
   }
   global_route_stock {*}$args
 }
+
+# The routers get TopMetal1 tracks 3.84 um apart, centred on the supply
+# straps' columns, so that each strap covers one whole track and leaves its
+# neighbours legal. On the placement's 3.28 um grid a strap's neighbour
+# tracks broke its spacing, which the global router counted as free, and the
+# detailed router left shorts of two buses on a strap over u_ant3 (R12).
+set block [ord::get_db_block]
+set partition [$block findInst u_ant0]
+set columns {}
+foreach mpin [[[$partition getMaster] findMTerm VDD] getMPins] {
+  foreach box [$mpin getGeometry] {
+    if {[[$box getTechLayer] getName] eq "TopMetal1"} {
+      lappend columns [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+}
+set centre [ord::dbu_to_microns [expr {[lindex [$partition getOrigin] 0] + [lindex [lsort -integer $columns] 0]}]]
+set track_pitch [expr {$::env(STRAP_PITCH_UM) / 20.0}]
+set layer [[ord::get_db_tech] findLayer TopMetal1]
+odb::dbTrackGrid_destroy [$block findTrackGrid $layer]
+make_tracks TopMetal1 -x_offset [expr {fmod($centre, $track_pitch)}] -x_pitch $track_pitch -y_offset 1.64 -y_pitch 3.28
+
+# The placer reads the flow's routing adjustments from the floorplan on.
+# The routers get larger shares on Metal2 and Metal3, which keeps the
+# detailed router out of the strip's crowded Metal2. R12's first detailed
+# route spent 35 minutes on Metal2 spacing faults and shorts.
+foreach {layer adjustment} $::env(GLOBAL_ROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
