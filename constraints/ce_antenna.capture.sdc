@@ -10,7 +10,7 @@ set_case_analysis 0 [get_ports scan_en]
 
 # drivers, loads and variation
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
-set_load 0.020 [all_outputs]
+set_load 0.35 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 

@@ -18,7 +18,11 @@ if {![info exists ::env(CE_FLOW_TEST_FREE)]} {
 if {![info exists ::env(CE_VIEW)]} {
   set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 }
-set_load 0.020 [all_outputs]
+# An output of a north partition runs about 700 um over a south partition
+# to the strip, which the top extracted at 0.30 pF (R12). Sized for the
+# old 0.02 pF, the partition's output buffers were the smallest, and three
+# read-data pins missed the slew limit at the top.
+set_load 0.35 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
