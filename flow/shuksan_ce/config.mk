@@ -101,8 +101,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW)/shuksan_ce/pre_global_route.tcl
 # any share held back costs a whole track, and the north partitions' buses
 # need both over the south partitions.
 export ROUTING_ADJUSTMENTS = Metal2 0.4 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0
-# shares for the global and detailed routers (pre_global_route.tcl)
-export GLOBAL_ROUTE_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0
+# shares of the crowded layers for the global and detailed routers (pre_global_route.tcl)
+export GLOBAL_ROUTE_ADJUSTMENTS = Metal2 0.65 Metal3 0.3
 export SKIP_REPORT_METRICS = 1
 # The stage repairs on global-route parasitics, in two rounds, since the
 # tree's repair sized for estimated wires and the routed top without these

@@ -48,10 +48,14 @@ set layer [[ord::get_db_tech] findLayer TopMetal1]
 odb::dbTrackGrid_destroy [$block findTrackGrid $layer]
 make_tracks TopMetal1 -x_offset [expr {fmod($centre, $track_pitch)}] -x_pitch $track_pitch -y_offset 1.64 -y_pitch 3.28
 
-# The placer reads the flow's routing adjustments from the floorplan on.
-# The routers get larger shares on Metal2 and Metal3, which keeps the
-# detailed router out of the strip's crowded Metal2. R12's first detailed
-# route spent 35 minutes on Metal2 spacing faults and shorts.
+# The strip's Metal2 crowds the detailed router, and R12's first detailed
+# route spent 35 minutes on Metal2 spacing faults and shorts there, so the
+# routers keep a larger share of Metal2 free, and of Metal3 a little more
+# (GLOBAL_ROUTE_ADJUSTMENTS). The channels carry the buses along the
+# partitions on Metal3 and Metal5, and over the partitions they have only
+# Metal5 and TopMetal1. With 0.5 on Metal3, 29 cells in the channels and
+# over the partitions still overflowed after 50 iterations, and 0.3 left
+# none after 10 (R13).
 foreach {layer adjustment} $::env(GLOBAL_ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
