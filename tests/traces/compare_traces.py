@@ -28,6 +28,7 @@ def arguments():
     parser.add_argument("--ihp-partition", default="build/ce_antenna/results/6_final.v")
     parser.add_argument("--sky130", default="build/sky130/shuksan_ce.v")
     parser.add_argument("--threads", type=int, default=1, help="simulation threads, at most 4")
+    parser.add_argument("--jobs", type=int, default=4, help="verilator and compiler jobs")
     parser.add_argument("--work", default="build/gates-work/traces")
     return parser.parse_args()
 
@@ -101,10 +102,14 @@ def run_case(case, options, rtl, bench, bench_top):
     else:
         sources = sky130_sources(options, work, rtl)
 
-    # build
+    # The bench's main process becomes one coroutine of about 180,000 lines,
+    # which g++ takes over ten minutes to optimize at -Os or -O1. The model is
+    # therefore compiled at -O0, and the workload still runs in under a minute
+    # on a netlist.
     started = time.time()
     build_log = work / "build.log"
-    command = ["verilator", "--binary", "--timing", "-j", "4", "--threads", str(options.threads),
+    command = ["verilator", "--binary", "--timing", "-j", str(options.jobs), "--threads", str(options.threads),
+               "-MAKEFLAGS", "OPT_FAST=-O0", "-MAKEFLAGS", "OPT_SLOW=-O0", "-MAKEFLAGS", "OPT_GLOBAL=-O0",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-TIMESCALEMOD", "-Wno-MODDUP",
                "--timescale", "1ns/1ps", "-DFUNCTIONAL", "--top-module", bench_top,
                "-Mdir", str(work / "obj"), "-o", "bench", *map(str, sources), *map(str, bench)]
@@ -153,8 +158,9 @@ def run_case(case, options, rtl, bench, bench_top):
 def main():
     options = arguments()
     unknown = [case for case in options.cases if case not in CASES]
-    if unknown or not 1 <= options.threads <= 4:
-        raise NetlistError(f"unknown case {' '.join(unknown)}" if unknown else "threads must be 1 to 4")
+    if unknown or not 1 <= options.threads <= 4 or options.jobs < 1:
+        raise NetlistError(f"unknown case {' '.join(unknown)}" if unknown
+                           else "threads must be 1 to 4, and jobs at least 1")
     rtl, bench, bench_top = design()
     cases = ["rtl"] + [case for case in options.cases if case != "rtl"]
 
