@@ -149,19 +149,28 @@ module ce_interp
   // that tap j always meets window[j] and comb 1 gets the taps reversed.
   // Each lane keeps its own window and each lane and part its own
   // coefficients, so that the four product groups share no register and
-  // can be placed apart. The flow keeps the copies from being merged.
+  // can be placed apart. The flow keeps the copies from being merged. The
+  // lanes are written out, since Icarus takes no loop variable as the lane
+  // index of the packed window.
   always_ff @(posedge window_clk) begin
-    for (int l = 0; l < 2; l++) begin
-      for (int k = 0; k < TAPS; k++) begin
-        if (event_comb) begin
-          window[l][k] <= (k == 0) ? in_word : (first ? 32'd0 : window[l][(k + TAPS - 1) % TAPS]);
-        end else begin
-          window[l][k] <= (k == TAPS - 1) ? in_word : (first ? 32'd0 : window[l][(k + 1) % TAPS]);
-        end
+    for (int k = 0; k < TAPS; k++) begin
+      if (event_comb) begin
+        window[0][k] <= (k == 0) ? in_word : (first ? 32'd0 : window[0][(k + TAPS - 1) % TAPS]);
+      end else begin
+        window[0][k] <= (k == TAPS - 1) ? in_word : (first ? 32'd0 : window[0][(k + 1) % TAPS]);
       end
-      selected[l][0] <= coefficient[l][position];
-      selected[l][1] <= coefficient[l][position];
     end
+    selected[0][0] <= coefficient[0][position];
+    selected[0][1] <= coefficient[0][position];
+    for (int k = 0; k < TAPS; k++) begin
+      if (event_comb) begin
+        window[1][k] <= (k == 0) ? in_word : (first ? 32'd0 : window[1][(k + TAPS - 1) % TAPS]);
+      end else begin
+        window[1][k] <= (k == TAPS - 1) ? in_word : (first ? 32'd0 : window[1][(k + 1) % TAPS]);
+      end
+    end
+    selected[1][0] <= coefficient[1][position];
+    selected[1][1] <= coefficient[1][position];
     last_window <= last_event;
     antenna_window <= first ? receive_antenna : stream_antenna;
     port_window <= first ? receive_port : stream_port;
