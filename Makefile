@@ -208,14 +208,45 @@ port-record:
 clean-block:
 	rm -rf $(WORK)
 
-# the checks that run on every landing
+# The checks that run on every landing. Each level's bench, coverage and
+# mutants run beside the model's tests and the flow, since signoff compiles
+# each of its three bench models for about ten minutes on one core, and
+# below -j 5 one model at a time. Each branch writes a log of its own and
+# runs to its end, and the logs are printed once all have ended.
+CI_SIGNOFF_CORES ?= $(NUM_CORES)
+CI_CHECKS = lock,design,bench,mutants,coverage
+CI_LOGS = $(BUILD)/ci
+CI_BRANCHES = ce_antenna shuksan_ce tests flow
+
 ci:
-	python3 -m pytest -q -p no:cacheprovider model/tests
-	tests/xcheck/run.sh
-	signoff run signoff/ce_antenna.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(BUILD)/signoff-ci/ce_antenna
-	signoff run signoff/shuksan_ce.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(BUILD)/signoff-ci/shuksan_ce
-	$(MAKE) --no-print-directory place BLOCK=ce_antenna
-	$(MAKE) --no-print-directory early BLOCK=ce_antenna
-	$(MAKE) --no-print-directory place BLOCK=shuksan_ce VIEW_SOURCE=place
-	$(MAKE) --no-print-directory early BLOCK=shuksan_ce
-	$(MAKE) --no-print-directory floorplan-check
+	rm -rf $(CI_LOGS)
+	mkdir -p $(CI_LOGS)
+	branch() { \
+		name=$$1; shift; start=$$(date +%s); \
+		"$$@" > $(CI_LOGS)/$$name.log 2>&1; result=$$?; \
+		echo "ci: $$name ended with status $$result after $$(($$(date +%s) - start)) s" >> $(CI_LOGS)/$$name.log; \
+		return $$result; \
+	}; \
+	tests() { \
+		python3 -m pytest -q -p no:cacheprovider model/tests; model=$$?; \
+		tests/xcheck/run.sh && return $$model; \
+	}; \
+	flow() { \
+		$(MAKE) --no-print-directory place BLOCK=ce_antenna && \
+		$(MAKE) --no-print-directory early BLOCK=ce_antenna && \
+		$(MAKE) --no-print-directory place BLOCK=shuksan_ce VIEW_SOURCE=place && \
+		$(MAKE) --no-print-directory early BLOCK=shuksan_ce && \
+		$(MAKE) --no-print-directory floorplan-check; \
+	}; \
+	pids=; \
+	for level in ce_antenna shuksan_ce; do \
+		branch $$level signoff run signoff/$$level.toml --only $(CI_CHECKS) -j $(CI_SIGNOFF_CORES) \
+			--out $(BUILD)/signoff-ci/$$level & pids="$$pids $$!"; \
+	done; \
+	branch tests tests & pids="$$pids $$!"; \
+	branch flow flow & pids="$$pids $$!"; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for name in $(CI_BRANCHES); do cat $(CI_LOGS)/$$name.log; done; \
+	for name in $(CI_BRANCHES); do tail -n 1 $(CI_LOGS)/$$name.log; done; \
+	exit $$status
