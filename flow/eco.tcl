@@ -148,6 +148,10 @@ if {[info exists ::env(ECO_FINAL_REPAIR)] && $::env(ECO_FINAL_REPAIR)} {
   report_worst_slack -max
   report_worst_slack -min
 
+  # The routed database is kept before the repair, so that a repair that
+  # stops can be run again without the route.
+  write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
+
   set masters {}
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -161,7 +165,15 @@ if {[info exists ::env(ECO_FINAL_REPAIR)] && $::env(ECO_FINAL_REPAIR)} {
     repair_timing_helper -setup
     repair_timing_helper -hold
   }
-  repair_design_helper
+
+  # OpenROAD's electrical repair stopped on a scan-enable net of the top
+  # that it had just split (ODB-1200, a load no longer on the net, R13),
+  # and the stage lost its routed database. The flow now goes on with the
+  # changes that the repair made before it stopped, and sign-off judges
+  # the result.
+  if {[catch {repair_design_helper} message]} {
+    utl::warn FLW 835 "electrical repair stopped: $message"
+  }
 
   set changed {}
   set held {}
