@@ -183,14 +183,15 @@ R12), whose record gives the figures.
        1.158 ns on 87 endpoints, their registers up to 1,000 um apart in
        the strip.
      - high
-     - Open. A region that held the interpolator, its coefficient
-       registers, the crossbar's FIFO and the output stage beside the
-       coefficient tables placed at -3.37 ns against -1.52 ns without it,
-       and with the estimator's region as well global placement did not
-       converge (plan, section Top level). The top is placed without it,
-       and the remaining fix is a pipeline stage inside the tap-pair
-       products, which changes the frozen RTL.
-     - Placement trials of R12, and the routed timing of R12.
+     - Each lane has its own window and each lane and part its own
+       coefficient registers, kept apart in synthesis, so that the four
+       product groups share no register (plan, sections Top level and RTL
+       freeze). A region for the interpolator beside the coefficient tables
+       had placed at -3.37 ns against -1.52 ns without it, and with the
+       estimator's region as well global placement did not converge (R12's
+       trials).
+     - Placement of R13 at -0.005 ns against R12's -1.306 ns, and the
+       routed timing of R13.
    * - D4
      - The bus ``near_sym_gold_x1`` to the north partitions reaches
        767.8 fF, since synthesis merged the four partitions' copies of each

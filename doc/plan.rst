@@ -648,18 +648,19 @@ placement (``flow/shuksan_ce/release_region.tcl``), because detailed
 placement keeps every cell outside a region's group out of the region, and
 the buffers that repair puts on the group's nets would be stranded there.
 
-The interpolator is placed freely. Its adder rows then spread over the
-strip, and its paths from the coefficient registers into the tap-pair
-products miss setup after placement by an amount that changes from one
-placement to the next (R11a, R11, R12). A second region that held the
-interpolator, its coefficient registers, the crossbar's FIFO and the output
-stage beside the coefficient tables was tried in R12's trials and dropped.
-With both regions, global placement did not converge, and its
-timing-driven repair stopped on nets into a region (RSZ-2008). With the
-interpolator's region alone, placement ended 3.37 ns short against 1.52 ns
-without it, because the region spread the group over 1,750 um of the strip
-as well. The remaining remedy is a pipeline stage inside the tap-pair
-products, which changes the frozen RTL.
+The interpolator is placed freely. Up to R12 each lane's coefficient
+register fed the tap-pair products of both parts, and each window register
+fed both lanes, so that the four product groups shared their inputs and
+spread over the strip. The paths from those registers into the products
+then missed setup after placement by an amount that changed from one
+placement to the next (R11a, R11, R12). A region that held the interpolator
+beside the coefficient tables made placement diverge or stop (RSZ-2008), or
+placed it at -3.37 ns (R12's trials). Since R13 each lane has its own
+window and each lane and part its own coefficient registers, which
+synthesis keeps apart (``flow/shuksan_ce/keep_registers.tcl``). The four
+groups then share no register, each is placed as a unit, and the top
+places at -0.005 ns where R12 placed at -1.306 ns. The copies add 256
+flops.
 
 Tones and estimates share the south edge, and the ring and test pins use the
 west edge. The south pins are on Metal4 and the west pins on Metal3. Each
@@ -1004,7 +1005,7 @@ The core is two partition dies and the vertical channel wide. Its height is
 the strip, two partition dies and the horizontal channel, rounded up to
 whole rows. The strip holds the top's own cells at a starting utilization
 of 45% (``STRIP_UTILIZATION``) and the two tables over the core's width,
-and is at least the 563 um of this plan (``STRIP_UM``). Since the
+and is at least the 574.9 um of this plan (``STRIP_UM``). Since the
 horizontal channel is no whole number of rows, the strip takes what the
 rounding adds. The same margin as in the partition surrounds the core.
 
@@ -1015,11 +1016,12 @@ rows were 69% full at global placement, and the band between the
 coefficient tables filled to over 100% once the tree and its repairs were
 in (R10). At 45% they were 59% full (R11).
 
-The top's own logic is 50,667 cells at synthesis, 43,079 without buffers
-and ties, against 19,000 in the first estimate, because the interpolator
-keeps one input a cycle (Interpolator rate). With the pin registers kept
-apart for each partition (Top level), its cells take 646,999 um2, which
-set the strip (R12).
+The top's own logic is 52,279 cells at synthesis, against 19,000 in the
+first estimate, because the interpolator keeps one input a cycle
+(Interpolator rate). With the pin registers kept apart for each partition
+and the interpolator's register copies (Top level), its cells take
+663,363 um2, which set the strip (R13). R12's strip, sized for 646,999 um2
+before the copies, was 563.64 um.
 
 .. list-table::
    :header-rows: 1
@@ -1031,26 +1033,26 @@ set the strip (R12).
      - 2,888.64 um
      -
    * - Top's own cell area
-     - 646,999 um2
-     - R12
+     - 663,363 um2
+     - R13
    * - Table area, two tables of 784.48 by 118.78 um
      - 186,361 um2
      - macro view
-   * - Strip for the cells, (646,999 / 0.45 + 186,361) / 2,888.64 um
-     - 562.25 um
+   * - Strip for the cells, (663,363 / 0.45 + 186,361) / 2,888.64 um
+     - 574.84 um
      -
-   * - Core height, 563 + 2 x 635.04 + 29.82 um, rounded up to rows
-     - 1,863.54 um
+   * - Core height, 574.9 + 2 x 635.04 + 29.82 um, rounded up to rows
+     - 1,874.88 um
      -
    * - Strip, the core height less 2 x 635.04 + 29.82 um
-     - 563.64 um
+     - 574.98 um
      -
    * - Die
-     - 2,908.80 by 1,886.22 um, 1.54:1, 5,486,637 um2
+     - 2,908.80 by 1,897.56 um, 1.53:1, 5,519,633 um2
      -
 
 The die stays within the frozen outline's 5,531,000 um2 (the
-specification's die-area goal) and is 1.54:1 against about 1.6:1. The
+specification's die-area goal) and is 1.53:1 against about 1.6:1. The
 next partition width on the strap spacings, 1,467.84 um, would give about
 1.62:1, but the height that the macro column leaves for its two channels
 would shrink from 201 to 186 um, and channel A would carry two pin rows in
@@ -1134,13 +1136,14 @@ die's west and east edges to the partitions' pins and the top's own cells.
 RTL freeze
 ----------
 
-The RTL is frozen at the state of commit ``5aab749``, the last to change
-``rtl/``. The partition passed its whole sign-off on it (R08, R11p, R12p),
-and both levels are built from it to GDS by ``make`` (R09, R11, R12). A
-later change to the RTL needs a reason from a report, a review or a failing
-test, and the run that gave it. The interpolator's setup miss (R12) is such
-a reason, for a pipeline stage or a copy of the coefficient registers for
-each part.
+The RTL was frozen at the state of commit ``5aab749``. The partition
+passed its whole sign-off on it (R08, R11p, R12p), and both levels were
+built from it to GDS by ``make`` (R09, R11, R12). A later change to the RTL
+needs a reason from a report, a review or a failing test, and the run that
+gave it. The interpolator's setup miss (R12) was such a reason, and commit
+``eb4a7a9`` copies its window and coefficient registers for each product
+group (section Top level). That change touches only ``rtl/ce_interp.sv``,
+leaves the function as it was, and is the state of ``rtl/`` from R13 on.
 
 .. list-table::
    :header-rows: 1

@@ -1,19 +1,19 @@
 name,figure,value
 ce_antenna,bench_latency_cycles,7418
 ce_antenna,bench_symbol_cycles,12500
-ce_antenna,cell_area_um2,228812
-ce_antenna,core_area_um2,862823
-ce_antenna,die_area_um2,906293
+ce_antenna,cell_area_um2,229587
+ce_antenna,core_area_um2,862987
+ce_antenna,die_area_um2,907752
 ce_antenna,excepted_endpoints,536
 ce_antenna,exceptions,12
-ce_antenna,hold_slack_ns,0.079491
+ce_antenna,hold_slack_ns,0.061652
 ce_antenna,max_delays_ns,7
 ce_antenna,period_ns,7.142
-ce_antenna,power_mw,14.7674
-ce_antenna,setup_slack_ns,0.344963
+ce_antenna,power_mw,15.0012
+ce_antenna,setup_slack_ns,0.413864
 ce_antenna,synth_cells,13640
 ce_antenna,timed_endpoints,8446
-ce_antenna,wire_length_um,697493
+ce_antenna,wire_length_um,701548
 shuksan_ce,bench_latency_cycles,7418
 shuksan_ce,bench_symbol_cycles,12500
 shuksan_ce,cell_area_um2,903428

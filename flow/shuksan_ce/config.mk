@@ -38,7 +38,7 @@ export SYNTH_CANONICALIZE_TCL = $(FLOW)/shuksan_ce/keep_registers.tcl
 export PRE_FLOORPLAN_TCL = $(FLOW)/shuksan_ce/size.tcl
 export CORE_MARGIN_UM = 10
 # the plan's strip for the top's measured cells (Sizes and margins)
-export STRIP_UM = 563
+export STRIP_UM = 574.9
 # The strip's rows were 69% full at global placement when it was sized at
 # 53%, since scan flops, the tables' keep-outs and the cut rows take room
 # that the count at synthesis leaves out. The band between the coefficient
