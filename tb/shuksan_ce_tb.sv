@@ -14,6 +14,12 @@ module shuksan_ce_tb;
   localparam real RING_PERIOD = 40.0;
   localparam real RESET_MIN = 160.0;
 
+  // With no backpressure and ports 0, 2 and 3 enabled, antenna 3 frees I1
+  // in time for a header 5,486 cycles after the symbol's last tone, and I0
+  // for one 5,523 cycles after it (traced in test=resets), so a header
+  // midway between is dropped.
+  localparam int FIRST_STAGE_HEADER = 5504;
+
   // inputs change this long after the core edge, never at it
   localparam real DRIVE_DELAY = 0.5;
 
@@ -186,7 +192,7 @@ module shuksan_ce_tb;
     int stall_index;
     int stall_event;
     int stall_offset;
-    bit no_ports;
+    logic [3:0] port_mask;
   } event_t;
 
   typedef struct {
@@ -249,9 +255,9 @@ module shuksan_ce_tb;
     return param(s, 5)[3:0];
   endfunction
 
-  // ports of an event, which may switch off every port of its symbol
+  // ports of an event, which may switch off ports of its symbol
   function automatic logic [3:0] event_enables(int e);
-    return events[e].no_ports ? 4'b0 : enables(events[e].sym);
+    return events[e].port_mask;
   endfunction
 
   function automatic int table_of(int s);
@@ -310,7 +316,7 @@ module shuksan_ce_tb;
 
   function automatic void head_start();
     if (expected.size() != 0) begin
-      stream_port = next_port(enables(events[expected[0]].sym), 0);
+      stream_port = next_port(event_enables(expected[0]), 0);
       stream_antenna = 0;
       stream_index = 0;
     end
@@ -369,7 +375,7 @@ module shuksan_ce_tb;
       stream_antenna++;
       if (stream_antenna == 4) begin
         stream_antenna = 0;
-        stream_port = next_port(enables(s), stream_port + 1);
+        stream_port = next_port(event_enables(e), stream_port + 1);
         if (stream_port == 4) begin
           if (events[e].alternate >= 0) begin
             events[e].outcome = events[e].misses == 0 ? 0 : events[e].alternate_misses == 0 ? 1 : -1;
@@ -395,7 +401,7 @@ module shuksan_ce_tb;
       return 0;
     e = expected[0];
     if (!events[e].hold || stream_antenna != 3 || stream_index != PAIRS - 3
-        || next_port(enables(events[e].sym), stream_port + 1) != 4)
+        || next_port(event_enables(e), stream_port + 1) != 4)
       return 0;
     return events[e].release_at == 0 || cycle < events[e].release_at;
   endfunction
@@ -648,7 +654,7 @@ module shuksan_ce_tb;
       // not judged then.
       if (events[i].header > cycle - 100)
         unknown = 1;
-      else if (events[i].no_ports)
+      else if (events[i].port_mask == 4'b0)
         unknown |= events[i].header + SPACING > cycle;
       else if (events[i].last_estimate != 0)
         unknown |= events[i].last_estimate + 100 > cycle;
@@ -656,7 +662,7 @@ module shuksan_ce_tb;
         continue;
       else if (!events[i].estimated)
         unknown = 1;
-      else if (4*PAIRS*ones(enables(events[i].sym)) - events[i].transfers > 600)
+      else if (4*PAIRS*ones(event_enables(i)) - events[i].transfers > 600)
         in_use = 1;
       else
         unknown = 1;
@@ -703,6 +709,12 @@ module shuksan_ce_tb;
     if (table_of(s) != select_next)
       swap_tables();
     check_settings();
+  endtask
+
+  task automatic program_event(int e);
+    program_symbol(events[e].sym);
+    if (events[e].port_mask != enables(events[e].sym))
+      update_register(REG_PORT_ENABLE, {28'b0, events[e].port_mask});
   endtask
 
   // the words of a class that the interpolator reads: 2 TAPS sets of two words
@@ -803,7 +815,7 @@ module shuksan_ce_tb;
     ev.stall_index = 0;
     ev.stall_event = 0;
     ev.stall_offset = 0;
-    ev.no_ports = 0;
+    ev.port_mask = enables(s);
     plan_tones(ev, SPAN - 10 - $urandom % 1500, LEAD + 4, 200);
     return ev;
   endfunction
@@ -1015,9 +1027,7 @@ module shuksan_ce_tb;
       wait_edge(act.at);
       case (act.kind)
         ACT_PROGRAM: begin
-          program_symbol(events[act.ev].sym);
-          if (events[act.ev].no_ports)
-            update_register(REG_PORT_ENABLE, 32'h0);
+          program_event(act.ev);
           check_table_control();
           events[act.ev].programmed = 1;
         end
@@ -1108,7 +1118,7 @@ module shuksan_ce_tb;
       if (!events[i].accept)
         add_action(events[i].header + 5600, ACT_STATUS, i, STATUS_OVERRUN);
     end
-    program_symbol(events[first].sym);
+    program_event(first);
     events[first].programmed = 1;
     fork
       run_tones(first);
@@ -1284,7 +1294,7 @@ module shuksan_ce_tb;
 
     // a symbol with every port off sends nothing and frees its context
     e = add_later_event(other, events[e].header + SPACING, 1);
-    events[e].no_ports = 1;
+    events[e].port_mask = 4'b0;
     void'(add_later_event(full, events[e].header + SPACING, 1));
     run_later(first);
   endtask
@@ -1898,6 +1908,7 @@ module shuksan_ce_tb;
     end
 
     held_transform_bank();
+    held_first_stage();
   endtask
 
   // With port 2 off and port 3 on, I0 is held until the first stage of
@@ -1927,6 +1938,43 @@ module shuksan_ce_tb;
     stall_until_next(e, 1, 3, 100, -250);
     void'(add_later_event(held, events[e].header + SPACING, 0));
     void'(add_later_event(next, events[e].header + 2*SPACING, 1));
+    run_later(first);
+  endtask
+
+  // With port 1 off and ports 2 and 3 on, each antenna starts its port 2
+  // stream and port 3's transform together, once port 2's transform ends.
+  // I0 is held until the first stage of port 3's transform ends, which is
+  // after antenna 3 has read its port 2 stream and freed I1, so a header
+  // between the two releases is dropped. The held symbol has every
+  // threshold at zero, so its class and estimates do not change with port 1
+  // off.
+  task automatic held_first_stage();
+    int held;
+    int next;
+    int first;
+    int last_tone;
+    int e;
+    held = -1;
+    next = -1;
+    for (int s = 0; s < symbols; s++)
+      if (enables(s) == 4'b1111 && param(s, 8) == 0 && param(s, 9) == 0 && param(s, 10) == 0 && held < 0)
+        held = s;
+    for (int s = 0; s < symbols; s++)
+      if (s != held && held >= 0 && table_of(s) == table_of(held) && next < 0)
+        next = s;
+    if (held < 0 || next < 0) begin
+      error($sformatf("case %s lacks the symbols of the held bank test", case_name));
+      return;
+    end
+    first = events.size();
+    e = add_later_event(held, cycle + 3000, 1);
+    events[e].port_mask = 4'b1101;
+    last_tone = 0;
+    for (int a = 0; a < 4; a++)
+      if (int'(events[e].last[a]) > last_tone)
+        last_tone = int'(events[e].last[a]);
+    void'(add_later_event(next, events[e].header + last_tone + FIRST_STAGE_HEADER, 0));
+    ready_mode = READY_HIGH;
     run_later(first);
   endtask
 
