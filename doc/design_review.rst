@@ -200,8 +200,13 @@ R12), whose record gives the figures.
      - high
      - The ``near_`` registers keep one copy for each partition, and the
        top repairs slew, capacitance, setup and hold once more on the
-       routed database, rerouting only the nets that it changes.
-     - Electrical and timing checks of R12's sign-off.
+       routed database, rerouting only the nets that it changes. The
+       partition's outputs are constrained at the 0.35 pF that a north
+       partition's pin drives, so that it sizes its output buffers for the
+       run to the strip (R13p). Open: the R13 top was laid out on R12p's
+       views and keeps 6 slew and 7 capacitance pins.
+     - Electrical and timing checks of R12's and R13's sign-off, and
+       R13p's sign-off.
    * - D5
      - The top's TopMetal1 straps stand 10.08 um west of the partitions'
        straps and end 1.64 um below them, and bus wires over a partition
@@ -211,7 +216,9 @@ R12), whose record gives the figures.
        76.8 um, and the top's continue the columns of ``u_ant0``'s straps.
        The floorplan check compares the columns under ``u_ant0`` and
        ``u_ant3``.
-     - ``make floorplan-check``, and routing, DRC and LVS of R12.
+     - ``make floorplan-check``, and sign-off's routing check of R13,
+       which passes since the routers' TopMetal1 tracks stand on the
+       straps' columns (R13).
    * - D6
      - The stricter antenna reading finds 853 shapes at the top, worst
        ratio 1,423, on nets across a partition's edge, which sign-off
@@ -222,7 +229,7 @@ R12), whose record gives the figures.
        that a partition output drives, placed before global routing
        (``flow/antenna_cells.tcl``). Antenna repair counts from nine
        tenths of the limit.
-     - ``make antenna-strict`` on R12p and R12.
+     - ``make antenna-strict`` on R12p, R12 and R13p.
    * - D7
      - Flat timing reads hold of -0.144 ns from ``tone2_data[5]`` into
        ``u_tone_pipe``, where the top's sign-off reads no such miss. Flat,

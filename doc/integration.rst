@@ -17,7 +17,7 @@ The top level is not signed off. Its open items, with the figures of the
 last routed run, are listed in the Shuksan-CE README, section Targets and
 results, and in ``signoff/pending``.
 
-The plan derives the die of the release build as 2,908.80 by 1,886.22 um
+The plan derives the die of the release build as 2,908.80 by 1,897.56 um
 (section Top-level size). The die and every pin position of a routed
 build are given in the shuksan_ce port record, and those of the partition
 in the ce_antenna port record. Both records are regenerated from each

@@ -1158,10 +1158,10 @@ leaves the function as it was, and is the state of ``rtl/`` from R13 on.
        macros and their halos for cells
      - R12p, routed
    * - ``shuksan_ce``
-     - die 2,908.80 by 1,886.22 um, core 2,888.64 by 1,863.54 um
-     - 56.3% of the die less the partitions, the tables and their halos for
-       the top's own cells, 60.1% with the tables
-     - R12, routed
+     - die 2,908.80 by 1,897.56 um, core 2,888.64 by 1,874.88 um
+     - 54.8% of the die less the partitions, the tables and their halos for
+       the top's own cells, 58.8% with the tables
+     - R13, routed
 
 The utilization figures come from ``tests/utilization/utilization.tcl``. The
 top's free area includes the channels, which hold no rows.

@@ -311,3 +311,29 @@ Routed figures are sign-off's, on its own extraction.
      - -0.020
      - 3 TopMetal1 shorts in sign-off's routing check; DRC not run
      - 2,908.80 x 1,886.22 um, 1.54:1
+   * - R13p
+     - ``ce_antenna``
+     - routed with GDS, outputs constrained at 0.35 pF
+     - +0.414
+     - 0.0
+     - +0.062
+     - DRC clean; SIGNOFF PASS
+     - 1,429.44 x 635.04 um, 229,587 um2 of cells
+   * - R13, global route attempts 1 to 3
+     - ``shuksan_ce``
+     - global route with larger shares on Metal2, Metal3 and above
+     - -1.600 at global route (attempt 3)
+     -
+     - +0.074
+     - 29 to 224 overflowing cells, or capacities misread (attempt 2)
+     - 2,908.80 x 1,897.56 um
+   * - R13
+     - ``shuksan_ce``
+     - routed with GDS; interpolator register copies, TopMetal1 tracks on
+       the straps, Metal2 0.65 and Metal3 0.3
+     - -0.349
+     - -0.50
+     - met
+     - 0 overflow; no violation in sign-off's routing check; DRC not run
+     - 2,908.80 x 1,897.56 um, 1.53:1
+
