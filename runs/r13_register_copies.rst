@@ -193,3 +193,85 @@ port buffers only in full ECO rounds, which the top does not run.
               capacitance/func/slow_1p08V_125C: 7 pins over; worst fanout21527/X 347.2 fF (at most 300)
               port_buffers: 4 ports meet logic with no buffer or pad between: scan_out[18], scan_out[19], scan_out[22], scan_out[23]
         OPEN  antenna  1 nets break an antenna rule: ant_rd_data[79] on Metal3 at wire21552/A (ratio 310.98, at most 200.00)
+        PASS  lvs  (a run of its own, with R12p's sign-off in the build)
+        PASS  ir  drop/VDD 0.27517 % (at most 1.5)
+
+A first sign-off run read R13p inside the top. The macros check then
+failed, since the top's database carries R12p's abstract and R13p's
+obstructions start 0.96 um further west, and hold missed by 0.288 ns at
+the slow corner on 41 endpoints, from ``u_ant1/rd_last`` to the top's
+register beside the pin. R13p's stronger output buffers drive those paths
+faster than the views that the top's hold repair saw. The sign-off above
+reads R12p, on which the top was laid out.
+
+.. code-block:: text
+
+   R13 with R13p inside  FAIL  macros  lef/ce_antenna: 4 differences from the LEF that the layout was made with
+                         hold/func/slow_1p08V_125C: -0.28765 ns, u_ant1/rd_last to rd_last[1]$_DFF_P_/D; 41 of 12888 endpoints miss
+
+The project's own scripts on R13 with R12p inside:
+
+.. code-block:: text
+
+   scan: 11003 flops on 24 chains, 11003 flops in the netlist       SCAN PASS
+   ihp: trace identical to the RTL's, 21888 transfers
+   sky130: trace identical to the RTL's, 21888 transfers             TRACES PASS
+   func     slow   propagated   -0.349    0.163      0.029     0.561     1.904    0.429           0  FAIL
+   func     fast   propagated    2.149    0.007      3.035     0.219     3.669    0.099           0  pass
+   shuksan_ce 6_final   die less 4 partitions     1888616.2      2     204626.3    1683989.9   59761     923344.5   54.83    58.76
+   floorplan check: all passed
+   pins check: all passed
+   antenna: fail, 271 shapes over 220, 132 standing      (worst cumulative ratio 1002.7, Ant.b_Metal5 and above)
+
+The trace comparison now compiles the bench's model at -O0 and built the
+IHP netlists in 230 s. The longest scan chain at the top holds 857 flops.
+The stricter antenna reading of the top finds more shapes over 220 than
+R12's, 271 against 142, with a lower worst ratio, 1,002.7 against
+1,114.7. The cause was not traced in this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R12
+     - R13
+   * - Top's cells at synthesis
+     - 50,946
+     - 52,279
+   * - Die
+     - 2,908.80 x 1,886.22 um, 1.54:1
+     - 2,908.80 x 1,897.56 um, 1.53:1
+   * - Setup after placement
+     - -1.306 ns
+     - -0.005 ns
+   * - Setup after global routing
+     - -0.086 ns, 3 endpoints
+     - -0.029 ns, 1 endpoint
+   * - First detailed route
+     - 45 minutes
+     - 32 minutes
+   * - Setup, slow corner
+     - -1.143 ns, 132 endpoints
+     - -0.349 ns, 5 endpoints
+   * - Hold, fast corner
+     - -0.020 ns, 14 endpoints
+     - met
+   * - Slew and capacitance pins over
+     - 10 and 3
+     - 6 and 7, and 4 unbuffered scan outputs
+   * - Nets over the antenna ratio
+     - 8
+     - 1
+   * - TopMetal1 faults in sign-off's routing check
+     - 3
+     - 0
+   * - Utilization, die less the partitions
+     - 60.1%, cells and macros
+     - 58.8%, cells and macros
+
+Not run on R13: sign-off's DRC, the bench, mutants, coverage, gate
+simulation and power of the top, and ``make handoff``. The release was
+made stage by stage and not by one ``make signoff``. The global route gave
+the same figures at four and eight threads. The route stage ran twice at
+eight threads and repeated its first run line for line up to the
+electrical repair's stop, the same net included.

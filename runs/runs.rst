@@ -334,6 +334,6 @@ Routed figures are sign-off's, on its own extraction.
      - -0.349
      - -0.50
      - met
-     - 0 overflow; no violation in sign-off's routing check; DRC not run
+     - 0 overflow; routing check and LVS clean; DRC not run
      - 2,908.80 x 1,897.56 um, 1.53:1
 
