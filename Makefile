@@ -157,6 +157,7 @@ own-checks:
 	sta -no_init -exit tests/flat_timing/flat_timing.tcl
 	$(OPENROAD) tests/clocks/clocks.tcl
 	$(OPENROAD) tests/utilization/utilization.tcl
+	ODB=$(BUILD)/ce_antenna/results/6_final.odb $(OPENROAD) tests/antenna/port_diodes.tcl
 	$(MAKE) --no-print-directory antenna-strict
 
 # the kit's antenna deck, crediting a diode only on its own net, on each

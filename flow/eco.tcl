@@ -47,12 +47,79 @@ if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
   set route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
 }
 
-for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+# Sign-off times the slow corner on maximum RC, which its slow SPEF
+# writes as the nominal extraction with capacitance 12% higher (C_UNIT
+# 1.12 PF). A block may have the repairs read its slow corner the same way
+# (ECO_SLOW_CAPACITANCE), since the top's routed repair met setup on the
+# nominal extraction where sign-off missed it by 0.349 ns (R13).
+proc read_parasitics {rules} {
+  set spef $::env(RESULTS_DIR)/5_2_eco.spef
   extract_parasitics -ext_model_file $rules
-  write_spef $::env(RESULTS_DIR)/5_2_eco.spef
+  write_spef $spef
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco.spef
+    set file $spef
+    if {$corner eq "slow" && [info exists ::env(ECO_SLOW_CAPACITANCE)]} {
+      set channel [open $spef]
+      set text [read $channel]
+      close $channel
+      set file $::env(RESULTS_DIR)/5_2_eco_slow.spef
+      set channel [open $file w]
+      if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $::env(ECO_SLOW_CAPACITANCE) PF" text]} {
+        utl::error FLW 836 "no capacitance unit of 1 pF in $spef"
+      }
+      puts -nonewline $channel $text
+      close $channel
+    }
+    read_spef -corner $corner $file
   }
+}
+
+# Timing repair removes port buffers, and the scan stitch joins chains to
+# their ports directly. Each output port driven by other than a buffer,
+# and each input port that reaches other than buffers and delay cells,
+# a flop included, gets a buffer of its own. An input's antenna diode
+# stays on the port's net, beside the pin. Counted as logic and moved
+# behind a new buffer, it left the partition's input nets without a diode,
+# and 28 of the 29 gates that the stricter antenna reading failed at the
+# top were these buffers (R13).
+proc buffer_ports {tag} {
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set logic 0
+    set loads {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master getName] eq "sg13g2_antennanp"} continue
+      lappend loads $iterm
+      if {![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_dlygate* [$master getName]]} {
+        set logic 1
+      }
+    }
+    regsub -all {[][]} [$bterm getName] _ port
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [[$iterm getInst] getMaster]
+        }
+      }
+      if {$driver eq "" || [string match sg13g2_buf_* [$driver getName]]} continue
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_ports [$bterm getName]] \
+        -buffer_name port_buffer_${tag}_$port -net_name port_net_${tag}_$port
+    } elseif {[$bterm getIoType] eq "INPUT" && [$net getSigType] ne "CLOCK"} {
+      if {!$logic} continue
+      set loads [lmap iterm $loads {
+        get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }]
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+        -buffer_name port_buffer_${tag}_$port -net_name port_net_${tag}_$port
+    }
+  }
+}
+
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  read_parasitics $rules
   utl::info FLW 815 "ECO round $round"
   report_worst_slack -max
   report_worst_slack -min
@@ -64,39 +131,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   repair_timing_helper -setup
   repair_timing_helper -hold
 
-  # Timing repair removes port buffers, and the scan stitch joins chains to
-  # their ports directly. Each output port driven by other than a buffer,
-  # and each input port that reaches other than buffers and delay cells,
-  # a flop included, gets a buffer of its own.
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    set logic 0
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_dlygate* [$master getName]]} {
-        set logic 1
-      }
-    }
-    regsub -all {[][]} [$bterm getName] _ tag
-    if {[$bterm getIoType] eq "OUTPUT"} {
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [[$iterm getInst] getMaster]
-        }
-      }
-      if {$driver eq "" || [string match sg13g2_buf_* [$driver getName]]} continue
-      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_ports [$bterm getName]] \
-        -buffer_name port_buffer_${round}_$tag -net_name port_net_${round}_$tag
-    } elseif {[$bterm getIoType] eq "INPUT" && [$net getSigType] ne "CLOCK"} {
-      if {!$logic} continue
-      set loads [lmap iterm [$net getITerms] {
-        get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-      }]
-      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
-        -buffer_name port_buffer_${round}_$tag -net_name port_net_${round}_$tag
-    }
-  }
+  buffer_ports $round
 
   # electrical repair last, over what timing repair added
   repair_design_helper
@@ -139,11 +174,11 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 # (the top, whose full route takes half an hour) gets its routed repair
 # this way.
 if {[info exists ::env(ECO_FINAL_REPAIR)] && $::env(ECO_FINAL_REPAIR)} {
-  extract_parasitics -ext_model_file $rules
-  write_spef $::env(RESULTS_DIR)/5_2_eco.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco.spef
-  }
+  # The repairs estimate the nets that they change from the placement. On
+  # global routes they stopped on a net whose route no longer reached all
+  # its pins (RSZ-0074, in trials on R13's routed database).
+  estimate_parasitics -placement
+  read_parasitics $rules
   utl::info FLW 824 "final repair"
   report_worst_slack -max
   report_worst_slack -min
@@ -152,6 +187,7 @@ if {[info exists ::env(ECO_FINAL_REPAIR)] && $::env(ECO_FINAL_REPAIR)} {
   # stops can be run again without the route.
   write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
 
+  set units [$block getDbUnitsPerMicron]
   set masters {}
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -162,17 +198,120 @@ if {[info exists ::env(ECO_FINAL_REPAIR)] && $::env(ECO_FINAL_REPAIR)} {
   }
   global_route -start_incremental
   if {[info exists ::env(ECO_FINAL_TIMING)] && $::env(ECO_FINAL_TIMING)} {
+    # every failing endpoint
+    set ::env(TNS_END_PERCENT) 100
     repair_timing_helper -setup
+
+    # Timing repair cannot buffer on a routed database (RSZ-0074, no global
+    # route of the net), and R13's worst path ended in an sg13g2_xnor2_1
+    # driving 0.1 pF at 1.3 ns of slew. A block may have each gate on a
+    # path still failing whose output slew exceeds ECO_REPEATER_SLEW get
+    # an sg13g2_buf_8 beside it that drives the gate's loads.
+    if {[info exists ::env(ECO_REPEATER_SLEW)]} {
+      set drivers {}
+      foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                          -slack_max $::env(SETUP_SLACK_MARGIN)] {
+        foreach pin [[$path_end path] pins] {
+          if {[get_property $pin direction] eq "output" && [get_property $pin slew_max] > $::env(ECO_REPEATER_SLEW)} {
+            lappend drivers [get_full_name $pin]
+          }
+        }
+      }
+      set repeaters 0
+      foreach name [lsort -unique $drivers] {
+        set pin [get_pins $name]
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set net [get_nets -of_objects $pin]
+        if {[[$inst getMaster] getName] in {sg13g2_buf_8 sg13g2_buf_16} || [[sta::sta_to_db_net $net] isDoNotTouch]} continue
+        lassign [$inst getLocation] x y
+        incr repeaters
+        insert_buffer -buffer_cell sg13g2_buf_8 -net $net -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+          -buffer_name eco_repeater_$repeaters -net_name eco_repeater_net_$repeaters
+      }
+      utl::info FLW 838 "$repeaters repeaters on failing paths"
+      if {$repeaters} {
+        repair_timing_helper -setup
+      }
+    }
     repair_timing_helper -hold
   }
 
+  buffer_ports final
+
   # OpenROAD's electrical repair stopped on a scan-enable net of the top
   # that it had just split (ODB-1200, a load no longer on the net, R13),
-  # and the stage lost its routed database. The flow now goes on with the
-  # changes that the repair made before it stopped, and sign-off judges
-  # the result.
-  if {[catch {repair_design_helper} message]} {
-    utl::warn FLW 835 "electrical repair stopped: $message"
+  # and left a half-split net over the capacitance limit. The scan-enable
+  # nets, repaired at every stage before routing, are held here. Should
+  # the repair stop for another cause, the flow goes on with the changes
+  # that it made before, and sign-off judges the result.
+  set scan_enable {}
+  foreach net [$block getNets] {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCE" && [$iterm isInputSignal]} {
+        lappend scan_enable $net
+        $net setDoNotTouch 1
+        break
+      }
+    }
+  }
+  utl::info FLW 837 "[llength $scan_enable] scan-enable nets held in the electrical repair"
+
+  # The repair also stops on a net whose global route no longer reaches all
+  # its pins (RSZ-0074). Each such net is held, and the repair starts
+  # again, at about 5 seconds a restart. A trial on R13's routed database
+  # met over 200 such nets, so after 20 restarts the drivers of the nets
+  # still over a limit get repeaters instead.
+  set held_nets $scan_enable
+  for {set attempt 1} {$attempt <= 20} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {repair_design_helper} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    if {![regexp {RSZ-0074[^\n]*net '([^']+)'} $log -> name] || $attempt == 20} {
+      utl::warn FLW 835 "electrical repair stopped: $message"
+      break
+    }
+    set net [sta::sta_to_db_net [get_nets $name]]
+    $net setDoNotTouch 1
+    lappend held_nets $net
+    utl::warn FLW 839 "electrical repair holds $name, whose global route misses some of its pins"
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  if {[info exists ::env(ECO_REPEATER_SLEW)]} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set report [sta::redirect_string_end]
+    set drivers {}
+    foreach line [split $report \n] {
+      if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} {
+        utl::warn FLW 841 "no repeater for $name, which is not a cell's pin"
+        continue
+      }
+      foreach load [get_pins -of_objects [get_nets -of_objects $pin]] {
+        if {[get_property $load direction] eq "output"} {
+          lappend drivers [get_full_name $load]
+        }
+      }
+    }
+    set electrical 0
+    foreach name [lsort -unique $drivers] {
+      set pin [get_pins $name]
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[[$inst getMaster] getType] ne "CORE" || [[$inst getMaster] getName] in {sg13g2_buf_8 sg13g2_buf_16}} {
+        utl::warn FLW 842 "no repeater for the net of $name"
+        continue
+      }
+      lassign [$inst getLocation] x y
+      incr electrical
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name eco_electrical_$electrical -net_name eco_electrical_net_$electrical
+    }
+    utl::info FLW 843 "$electrical repeaters on nets over the slew or capacitance limit"
   }
 
   set changed {}
@@ -254,9 +393,11 @@ proc violating_nets {report} {
 }
 
 # These reroutes can break antenna rules again, and R12's last two left 8
-# nets over at sign-off, so each pass ends with an antenna repair.
+# nets over at sign-off, so each pass ends with an antenna repair. R13's
+# third pass still added diodes and left one net over, so up to five
+# passes run until one finds nothing to do.
 set report $::env(REPORTS_DIR)/5_route_drc.rpt
-for {set pass 1} {$pass <= 3} {incr pass} {
+for {set pass 1} {$pass <= 5} {incr pass} {
   set nets [violating_nets $report]
   if {[llength $nets]} {
     utl::info FLW 822 "routing [llength $nets] nets with violations again"

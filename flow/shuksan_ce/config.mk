@@ -133,9 +133,16 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW)/eco.tcl
 export ECO_ROUNDS = 0
 export ECO_FINAL_REPAIR = 1
 export ECO_FINAL_TIMING = 1
-# rebuffering stays off, as in the rest of the flow
-export ECO_SETUP_MOVES = unbuffer,sizeup,swap,clone,split
+# Buffer removal, cloning and load splitting need a net's global route,
+# which the routed database no longer holds for every net, and they
+# stopped the routed repair with RSZ-0074 in trials on R13's routed
+# database. The routed repair sizes and swaps, and then puts repeaters on
+# failing paths (eco.tcl).
+export ECO_SETUP_MOVES = sizeup,swap
+export ECO_REPEATER_SLEW = 0.5
 export ECO_SETUP_MARGIN = 0.2
+# the slow corner's maximum capacitance, as sign-off reads it (eco.tcl)
+export ECO_SLOW_CAPACITANCE = 1.12
 export ECO_HOLD_MARGIN = 0.05
 
 # finishing
