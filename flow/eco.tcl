@@ -234,6 +234,37 @@ if {[info exists ::env(ECO_FINAL_REPAIR)] && $::env(ECO_FINAL_REPAIR)} {
       }
     }
     repair_timing_helper -hold
+
+    # Hold repair leaves endpoints fed straight from a partition's output
+    # pin, which it does not buffer (RSZ-0064, 0.298 ns at near_cir_valid[1]
+    # in R14's global-route stage). Each such endpoint whose setup slack
+    # allows it gets a delay cell at its pin, for up to four rounds.
+    set margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0.0}]
+    set delays 0
+    for {set round 1} {$round <= 4} {incr round} {
+      set endpoints {}
+      foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+        lappend endpoints [get_full_name [lindex [[$path_end path] pins] 0]]
+      }
+      set added 0
+      foreach name [lsort -unique $endpoints] {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} continue
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[[$inst getMaster] getType] ne "CORE" || [get_property $pin slack_max] < 1.0} {
+          utl::warn FLW 844 "no delay cell at $name"
+          continue
+        }
+        lassign [$inst getLocation] x y
+        incr delays
+        incr added
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
+          -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+          -buffer_name eco_hold_$delays -net_name eco_hold_net_$delays
+      }
+      if {!$added} break
+    }
+    utl::info FLW 845 "$delays delay cells at hold endpoints"
   }
 
   buffer_ports final
