@@ -150,6 +150,7 @@ signoff:
 
 own-checks:
 	tests/xcheck/run.sh
+	tests/probes/run.sh
 	$(MAKE) --no-print-directory floorplan-check
 	python3 tests/scan/scan_shift.py ce_antenna
 	python3 tests/scan/scan_shift.py shuksan_ce

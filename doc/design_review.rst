@@ -243,9 +243,15 @@ R12), whose record gives the figures.
      - The bench cannot tell which ring write met a header's core cycle,
        so a write in exactly that cycle is not checked.
      - medium
-     - The bench places a DMRS_ID write into a header's core cycle and
-       checks the outcome that the interface gives.
-     - Bench run ``coefficients``.
+     - A probe bound to the register file reports the core cycle in which
+       each DMRS_ID write is performed, and the bench puts a header's
+       ``tone_start`` in exactly that cycle. The header took the new value
+       where the interface gave the old, since the context is latched in
+       the cycle after ``tone_start``. The plan leaves the case free, so
+       the interface now gives the new value. Sign-off's bench may not
+       reach inside the design, so the probe is bound only in
+       ``tests/probes/run.sh``.
+     - Run ``coefficients`` of ``tests/probes/run.sh``.
    * - D9
      - R11p's ECO rounds diverged from R10p's with the same settings and
        thread count.

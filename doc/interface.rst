@@ -455,8 +455,10 @@ is in use. A table read returns bits 31:0 and loads bits 63:32 into
 while the interpolator loads coefficients from it.
 
 Register writes take effect from the next ``tone_start``, because each
-symbol uses the context latched at its header. A write and a ``tone_start``
-in the same cycle leave the symbol with the old value. A swap request
+symbol uses the context latched at its header. The context is latched in
+the core cycle after ``tone_start``, so a write performed in the cycle in
+which ``tone_start`` is high gives that symbol the new value. The plan
+leaves this case free. A swap request
 toggles the select for the next symbol and sets swap pending, which clears
 when a ``tone_start`` latches the new select. Two swap requests before the
 next ``tone_start`` cancel each other.

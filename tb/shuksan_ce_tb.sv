@@ -1,5 +1,22 @@
 `timescale 1ns/1ps
 
+// Filled by the monitors of tests/probes, which sign-off's bench does not
+// compile. With none bound the counts stay at zero.
+package bench_probe_pkg;
+
+  // partition pins
+  int partition_monitors = 0;
+  int partition_errors = 0;
+  int ingest_done_pulses = 0;
+
+  // register file inputs, sampled in the middle of each core cycle
+  bit register_probe = 0;
+  bit register_write = 0;
+  logic [15:0] register_address = '0;
+  logic [31:0] register_data = '0;
+
+endpackage
+
 module shuksan_ce_tb;
 
   import ce_pkg::TAPS;
@@ -185,6 +202,7 @@ module shuksan_ce_tb;
     int alternate_misses;
     int outcome;
     int race;
+    longint write_cycle;
     bit hold;
     longint release_at;
     int stall_port;
@@ -238,6 +256,13 @@ module shuksan_ce_tb;
     core_edge_cycle = cycle;
     cycle <= cycle + 1;
   end
+
+  // core cycle of the last DMRS_ID write that the register file performed
+  longint dmrs_id_write_cycle = 0;
+
+  always @(posedge core_clk)
+    if (bench_probe_pkg::register_write && bench_probe_pkg::register_address == REG_DMRS_ID)
+      dmrs_id_write_cycle = cycle;
 
   function automatic void error(string message);
     errors++;
@@ -808,6 +833,7 @@ module shuksan_ce_tb;
     ev.alternate_misses = 0;
     ev.outcome = -1;
     ev.race = 0;
+    ev.write_cycle = 0;
     ev.hold = 0;
     ev.release_at = 0;
     ev.stall_port = -1;
@@ -1134,6 +1160,13 @@ module shuksan_ce_tb;
     ring.check_unsolicited();
     if (expected.size() != 0)
       error($sformatf("%0d events still owe estimates", expected.size()));
+    if (bench_probe_pkg::partition_monitors == 0)
+      $display("note: no monitor is bound to the partition pins in this build, tests/probes/run.sh binds them");
+    else
+      $display("run %s: %0d partitions monitored, %0d stat_ingest_done pulses, %0d outside an open ingest",
+               test_name, bench_probe_pkg::partition_monitors, bench_probe_pkg::ingest_done_pulses,
+               bench_probe_pkg::partition_errors);
+    errors += bench_probe_pkg::partition_errors;
     $display("run %s: %0d estimate transfers checked, %0d cycles of an offer held by est_ready, %0d one-cycle and %0d long planned stalls",
              test_name, estimates_seen, stalled_offers, short_stalls, long_stalls);
     $display("run %s: %0d ring accesses, %0d flits passed, first response flit within %0d ring cycles of a request",
@@ -1907,8 +1940,42 @@ module shuksan_ce_tb;
       mirror_known[REG_THRESHOLD2] = 0;
     end
 
+    strays_after_reset();
     held_transform_bank();
     held_first_stage();
+  endtask
+
+  // A core reset in mid-ingest closes the ingest on every partition, so a
+  // whole symbol's tones that follow with no header are strays, and the
+  // symbols after them are estimated as usual.
+  task automatic strays_after_reset();
+    int e;
+    e = events.size();
+    events.push_back(new_event(0, cycle + 3000));
+    program_symbol(events[e].sym);
+    events[e].programmed = 1;
+    fork
+      drive_one(e);
+    join_none
+    wait_edge(events[e].header + 500 + $urandom % 2000);
+    pulse_resets(1, 0, RESET_MIN);
+
+    // the bench stops the symbol's tones at the release, and strays start after the synchronizer
+    repeat (4)
+      @(posedge core_clk);
+    #(DRIVE_DELAY);
+    for (int k = 0; k < TONES + 4; k++) begin
+      for (int a = 0; a < 4; a++) begin
+        tone_valid[a] = 1'b1;
+        tone_data[a] = 24'($urandom);
+      end
+      @(posedge core_clk);
+      #(DRIVE_DELAY);
+    end
+    tone_valid = '0;
+    wait_ring(12);
+    read_expect(REG_SYMBOLS, 32'h0);
+    check_status(STATUS_STRAY);
   endtask
 
   // With port 2 off and port 3 on, I0 is held until the first stage of
@@ -2115,6 +2182,7 @@ module shuksan_ce_tb;
       join_none
     end
     events[e].race = int'(events[e].header - decided);
+    events[e].write_cycle = dmrs_id_write_cycle;
     if (verbose)
       $display("core %0d: DMRS_ID write decided before core edge %0d, header at %0d",
                cycle, decided, events[e].header);
@@ -2136,7 +2204,8 @@ module shuksan_ce_tb;
   // the ring edge that decides it and its response, so the bench checks the
   // two ends and then finds the first header that takes the new DMRS_ID.
   // Which header shares the write's own cycle is not visible at the ports,
-  // and the rule that such a header keeps the old value stays unchecked.
+  // so the rule that such a header keeps the old value is checked only
+  // where the register probe of tests/probes is bound.
   task automatic race_sweep(int first, int second);
     int e;
     int from;
@@ -2176,11 +2245,41 @@ module shuksan_ce_tb;
     race_probe(first, second, new_offset, 0, e);
     race_expect(e, 1);
 
+    // header in the write's own core cycle
+    if (bench_probe_pkg::register_probe)
+      same_cycle_probe(first, second, from);
+    else
+      $display("note: a header in the DMRS_ID write's own core cycle is not placed, tests/probes/run.sh probes the register file");
+
     line = "";
     for (int i = from; i < events.size(); i++)
       line = {line, $sformatf(" %0d %s", events[i].race, race_outcome(i))};
     $display("DMRS_ID write against the header, by core edges after the deciding ring edge:%s", line);
     $display("DMRS_ID write: last header with the old value at %0d, first with the new at %0d", old_offset, new_offset);
+  endtask
+
+  // The register file performs the write in the cycle in which its
+  // request is high and holds the new value from the next cycle on. Every
+  // write of the sweep crossed alike, so the write's cycle sits at the same
+  // offset from its deciding ring edge each time, and a header whose
+  // tone_start is high in that cycle must take the new value.
+  task automatic same_cycle_probe(int first, int second, int from);
+    int e;
+    int offset;
+    offset = int'(events[from].write_cycle - (events[from].header - events[from].race));
+    for (int i = from; i < events.size(); i++)
+      if (events[i].write_cycle - (events[i].header - events[i].race) != offset)
+        error($sformatf("event %0d: DMRS_ID write performed %0d core edges after its deciding ring edge, event %0d at %0d",
+                        i, events[i].write_cycle - (events[i].header - events[i].race), from, offset));
+    race_probe(first, second, offset, 0, e);
+    if (events[e].write_cycle != events[e].header)
+      error($sformatf("event %0d: header at %0d, DMRS_ID write performed at %0d", e, events[e].header,
+                      events[e].write_cycle));
+    else if (events[e].outcome != 1)
+      error($sformatf("event %0d: header in the core cycle of the DMRS_ID write (%0d) took %s, the interface gives new",
+                      e, events[e].header, race_outcome(e)));
+    $display("DMRS_ID write performed %0d core edges after its deciding ring edge, header in that cycle took %s",
+             offset, race_outcome(e));
   endtask
 
   task automatic run_coefficients();
@@ -2272,6 +2371,7 @@ module shuksan_ce_tb;
       "registers": budget_cycles = 70000 + ((symbols < 6 ? 6 : symbols) + 4) * SPACING;
       "broken": budget_cycles = 60000 + 10 * SPACING;
       "ring": budget_cycles = 90000 + 4 * SPACING;
+      "resets": budget_cycles = 70000 + 20 * SPACING;
       "coefficients": budget_cycles = 60000 + (symbols + 2*RACE_PROBES) * SPACING;
       default: budget_cycles = 70000 + 19 * SPACING;
     endcase
