@@ -231,7 +231,8 @@ ci:
 	}; \
 	tests() { \
 		python3 -m pytest -q -p no:cacheprovider model/tests; model=$$?; \
-		tests/xcheck/run.sh && return $$model; \
+		tests/probes/run.sh; probes=$$?; \
+		tests/xcheck/run.sh && test $$probes = 0 && return $$model; \
 	}; \
 	flow() { \
 		$(MAKE) --no-print-directory place BLOCK=ce_antenna && \
