@@ -197,11 +197,13 @@ handoff:
 	$(MAKE) --no-print-directory port-record PORT_RECORDS=$(HANDOFF) PARTITION_VIEWS=$(HANDOFF)/ce_antenna
 
 # port records of both levels from their routed databases, written to doc/
-# or to PORT_RECORDS, naming the run given as RUN (R12 for R12p and R12)
+# or to PORT_RECORDS, naming the run given as RUN (R12 for R12p and R12),
+# or PARTITION_RUN for a top laid out on an earlier partition
 PORT_RECORDS = $(PROJECT)/doc
+PARTITION_RUN ?= $(if $(RUN),$(RUN)p)
 .PHONY: port-record
 port-record:
-	for level in ce_antenna:$(if $(RUN),$(RUN)p) shuksan_ce:$(RUN); do \
+	for level in ce_antenna:$(PARTITION_RUN) shuksan_ce:$(RUN); do \
 		block=$${level%%:*}; cd $(BUILD)/$$block && BLOCK=$$block RUN=$${level#*:} MODES="$(MODES)" \
 			OUT=$(PORT_RECORDS)/ports_$$block.rst PROJECT=$(PROJECT) BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) \
 			PARTITION_VIEWS=$(PARTITION_VIEWS) $(OPENROAD) $(PROJECT)/flow/port_record.tcl || exit 1; \

@@ -228,8 +228,14 @@ R12), whose record gives the figures.
      - A diode sits beside each partition input and beside each top gate
        that a partition output drives, placed before global routing
        (``flow/antenna_cells.tcl``). Antenna repair counts from nine
-       tenths of the limit.
-     - ``make antenna-strict`` on R12p, R12 and R13p.
+       tenths of the limit. The partition's first ECO round then gave
+       each input a port buffer, counted the input's diode among the
+       buffer's loads and left the port nets without a diode, so that 28
+       of the 29 gates over 220 at the top in R13 were those buffers. The
+       port buffers now leave the diode on the port's net (R14p).
+     - ``make antenna-strict`` on R12p, R12, R13p and R13, and
+       ``tests/antenna/port_diodes.tcl`` in ``make own-checks``, which
+       fails on R13p with 121 of 122 inputs without a diode.
    * - D7
      - Flat timing reads hold of -0.144 ns from ``tone2_data[5]`` into
        ``u_tone_pipe``, where the top's sign-off reads no such miss. Flat,
