@@ -35,6 +35,18 @@ if {[info exists ::env(ECO_HOLD_MARGIN)]} {
 # nine tenths of the limit.
 set ::antenna_args {-ratio_margin 10}
 
+# repair_antennas reports success even when it adds no diode, and each pass
+# of R14 then routed once more for nothing, so a repair counts only by the
+# diodes that it adds.
+proc add_antenna_diodes {} {
+  set block [ord::get_db_block]
+  set before [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] sg13g2_antennanp]]
+  repair_antennas {*}$::antenna_args
+  set after [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] sg13g2_antennanp]]
+  utl::info FLW 846 "[expr {$after - $before}] antenna diodes added"
+  return [expr {$after > $before}]
+}
+
 # The route stage does not keep the platform's extraction rules in its
 # environment.
 set rules [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
@@ -160,7 +172,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   if {!$incremental} {
     grt::set_allow_congestion 1
   }
-  if {[repair_antennas {*}$::antenna_args]} {
+  if {[add_antenna_diodes]} {
     detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
   }
 }
@@ -394,7 +406,7 @@ if {[info exists ::env(ECO_FINAL_REPAIR)] && $::env(ECO_FINAL_REPAIR)} {
   global_route -end_incremental
   global_connect
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1 {*}$route_args
-  if {[repair_antennas {*}$::antenna_args]} {
+  if {[add_antenna_diodes]} {
     detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1 {*}$route_args
   }
 }
@@ -442,7 +454,7 @@ for {set pass 1} {$pass <= 5} {incr pass} {
     global_route -end_incremental -allow_congestion
     detailed_route -output_drc $report -verbose 1 {*}$route_args
   }
-  if {[repair_antennas {*}$::antenna_args]} {
+  if {[add_antenna_diodes]} {
     detailed_route -output_drc $report -verbose 1 {*}$route_args
   } elseif {![llength $nets]} {
     break
