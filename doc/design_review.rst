@@ -191,7 +191,9 @@ R12), whose record gives the figures.
        estimator's region as well global placement did not converge (R12's
        trials).
      - Placement of R13 at -0.005 ns against R12's -1.306 ns, and the
-       routed timing of R13.
+       routed timing of R13 and R14. Open: R14 misses by 0.174 ns on 5
+       endpoints, where the window's gated clock arrives 0.69 ns after the
+       pipeline's.
    * - D4
      - The bus ``near_sym_gold_x1`` to the north partitions reaches
        767.8 fF, since synthesis merged the four partitions' copies of each
@@ -203,10 +205,12 @@ R12), whose record gives the figures.
        routed database, rerouting only the nets that it changes. The
        partition's outputs are constrained at the 0.35 pF that a north
        partition's pin drives, so that it sizes its output buffers for the
-       run to the strip (R13p). Open: the R13 top was laid out on R12p's
-       views and keeps 6 slew and 7 capacitance pins.
-     - Electrical and timing checks of R12's and R13's sign-off, and
-       R13p's sign-off.
+       run to the strip (R13p). The routed repair reads the slow corner at
+       sign-off's maximum capacitance and puts repeaters at the drivers of
+       nets still over a limit. Open: R14 keeps 9 slew and 2 capacitance
+       pins after its last reroute.
+     - Electrical and timing checks of R12's, R13's and R14's sign-off,
+       and R13p's sign-off.
    * - D5
      - The top's TopMetal1 straps stand 10.08 um west of the partitions'
        straps and end 1.64 um below them, and bus wires over a partition

@@ -23,12 +23,12 @@ build are given in the shuksan_ce port record, and those of the partition
 in the ce_antenna port record. Both records are regenerated from each
 routed database by ``flow/port_record.tcl`` (``make port-record``), and
 ``make handoff`` writes them again beside the views. The records in the
-repository are those of R12 and R12p.
+repository are those of R14 and of R13p, the partition inside it.
 
-.. figure:: ../runs/r12_shuksan_ce_routed.png
-   :alt: routed top level of R12
+.. figure:: ../runs/r14_shuksan_ce_routed.png
+   :alt: routed top level of R14
 
-   The routed top level of R12, with the strip along the south edge and
+   The routed top level of R14, with the strip along the south edge and
    the two coefficient tables at its east end.
 
 Clocks
@@ -48,7 +48,7 @@ mode. The constraints define no other clock. The gated clocks behind the
      - Drives
      - Enters
      - Layer
-     - R12 position (um)
+     - R14 position (um)
    * - ``core_clk``
      - 7.142 ns (140 MHz)
      - 40 ns (25 MHz)
@@ -280,10 +280,10 @@ both levels list the scan ports as inserted by the layout stage, with
      - ``ring_clk``
      - the top's ring-side registers
 
-A chain holds at most 1,000 flops. In R12 each partition chain holds 305
-flops, and the longest chain at the top's ports 821. The scan shift
+A chain holds at most 1,000 flops. In R14 each partition chain holds 305
+flops, and the longest chain at the top's ports 857. The scan shift
 simulation (``tests/scan/scan_shift.py``) passed through every chain of the
-final netlists of both levels in R12p and R12.
+final netlists of both levels in R13p and R14.
 
 ``test_mode`` and ``scan_en`` are static inputs on the west edge, and the
 scan ports ``scan_in[23:0]`` and ``scan_out[23:0]`` follow them northwards

@@ -336,4 +336,21 @@ Routed figures are sign-off's, on its own extraction.
      - met
      - 0 overflow; routing check and LVS clean; DRC not run
      - 2,908.80 x 1,897.56 um, 1.53:1
-
+   * - R14p
+     - ``ce_antenna``
+     - routed with GDS, input diodes kept on the port nets
+     - +0.420
+     - 0.0
+     - +0.069
+     - DRC clean; SIGNOFF FAIL, one capacitance pin at 302.2 fF
+     - 1,429.44 x 635.04 um, 227,920 um2 of cells
+   * - R14
+     - ``shuksan_ce``
+     - routed with GDS on R13p's views; routed repair at the maximum
+       capacitance with repeaters and delay cells
+     - -0.174
+     - -0.40
+     - +0.027
+     - 0 overflow; 6 Metal3 spacing faults left by the router at the west
+       edge
+     - 2,908.80 x 1,897.56 um, 1.53:1
