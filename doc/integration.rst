@@ -351,16 +351,16 @@ is not part of this budget.
      - Top
      - Run
    * - Static IR drop, worst rail
-     - 0.18%
-     - 0.28%
-     - R12p, R12
+     - 0.14%
+     - 0.32%
+     - R13p, R14
    * - Power in the sustained workload, sign-off's typical corner
-     - 14.77 mW each
+     - 15.00 mW each
      - 94.5 mW in all
-     - R12p, R11
+     - R13p, R11
 
-R12's sign-off of the top did not run the power check, so the top's power
-is R11's, on the first outline. The release build's figures are in its
+The top's sign-off in R12 to R14 did not run the power check, so the top's
+power is R11's, on the first outline. The release build's figures are in its
 run record and in the runs table (Runs).
 
 Routing layers and abstracts

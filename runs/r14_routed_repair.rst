@@ -130,6 +130,12 @@ port-buffer item passes.
    FAIL  antenna      1 of 2 items passed
          fail pending/*: nothing fails under the pending row shuksan_ce:antenna: remove the row
 
+Sign-off's routing check passes, so the six spacing faults that the
+router kept at the west edge are not faults of the kit's rules as sign-off
+reads them. Flat timing (``tests/flat_timing/flat_timing.tcl``) reads
+setup -0.175 ns and hold +0.023 ns, with paths into the partitions at
++0.007 ns of setup.
+
 The failing paths are no longer wire-bound. The launch register
 ``selected[37]`` is clocked at 4.112 ns through the window's clock gate
 ``u_interp/u_window_gate``, and the capture register at 3.422 ns through
