@@ -130,6 +130,17 @@ port-buffer item passes.
    FAIL  antenna      1 of 2 items passed
          fail pending/*: nothing fails under the pending row shuksan_ce:antenna: remove the row
 
+Sign-off's routing and LVS checks pass, and IR drop is 0.32%. The levels
+check fails, because R13p's sign-off hashed ``rtl/ce_interp.sv`` before the
+interpolator's lanes were written out, a change of the top alone. The
+goals check found no bench figures, since the bench was left out.
+
+.. code-block:: text
+
+   SIGNOFF FAIL shuksan_ce (not signed off): 19 passed; failed: antenna, levels, goals;
+     open: slack, electrical; not run: bench, coverage, mutants, gatesim, power, drc
+   fail ce_antenna: build/signoff/ce_antenna/report.json says PASS, but changed since: rtl/ce_interp.sv
+
 Sign-off's routing check passes, so the six spacing faults that the
 router kept at the west edge are not faults of the kit's rules as sign-off
 reads them. Flat timing (``tests/flat_timing/flat_timing.tcl``) reads
@@ -193,6 +204,7 @@ Not checked
 
 The top's sign-off left out the bench, mutants, coverage, gate simulation
 and power, which CI runs on the RTL except for gate simulation and power.
+Its DRC ran apart and had not finished when the session ended.
 The stricter antenna reading of R14's GDS was not run, and R14 still holds
 R13p, whose inputs have no diode on their nets. The trace comparison was
 not run on R14's netlist. The top was not laid out on R14p's views.
