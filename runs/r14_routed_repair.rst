@@ -130,7 +130,9 @@ port-buffer item passes.
    FAIL  antenna      1 of 2 items passed
          fail pending/*: nothing fails under the pending row shuksan_ce:antenna: remove the row
 
-Sign-off's routing and LVS checks pass, and IR drop is 0.32%. The levels
+Sign-off's routing and LVS checks pass, and IR drop is 0.32%. The
+workload's traces of the RTL, of R14's netlists with R13p's and of the
+sky130 netlist are identical (21,888 transfers, ``TRACES PASS``). The levels
 check fails, because R13p's sign-off hashed ``rtl/ce_interp.sv`` before the
 interpolator's lanes were written out, a change of the top alone. The
 goals check found no bench figures, since the bench was left out.
@@ -206,5 +208,4 @@ The top's sign-off left out the bench, mutants, coverage, gate simulation
 and power, which CI runs on the RTL except for gate simulation and power.
 Its DRC ran apart and had not finished when the session ended.
 The stricter antenna reading of R14's GDS was not run, and R14 still holds
-R13p, whose inputs have no diode on their nets. The trace comparison was
-not run on R14's netlist. The top was not laid out on R14p's views.
+R13p, whose inputs have no diode on their nets. The top was not laid out on R14p's views.
