@@ -206,6 +206,7 @@ Not checked
 
 The top's sign-off left out the bench, mutants, coverage, gate simulation
 and power, which CI runs on the RTL except for gate simulation and power.
-Its DRC ran apart and had not finished when the session ended.
-The stricter antenna reading of R14's GDS was not run, and R14 still holds
-R13p, whose inputs have no diode on their nets. The top was not laid out on R14p's views.
+Its DRC ran apart and had not finished when this record was written, nor
+had the stricter antenna reading of R14's GDS. R14 still holds R13p, whose
+inputs have no diode on their nets, and the top was not laid out on
+R14p's views.
