@@ -92,6 +92,10 @@ export ECO_SETUP_MOVES = unbuffer,sizeup,swap,buffer,clone,split
 # 0.35 ns sign-off read +0.135 ns (R10p).
 export ECO_SETUP_MARGIN = 0.35
 export ECO_FINAL_REPAIR = 1
+# The repairs read the slow corner at sign-off's maximum capacitance, since
+# on the nominal extraction R14p kept u_fft/read_address[3] at 302.2 fF
+# against the limit of 300 fF.
+export ECO_SLOW_CAPACITANCE = 1.12
 
 # finishing
 export USE_FILL = 1
