@@ -177,240 +177,6 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
 }
 
-# The last round's route moves wires again, and in trials it left a pin or
-# two up to 2% over the slew or capacitance limit at sign-off (R10). A
-# block may repair slew and capacitance once more on the final route
-# (ECO_FINAL_REPAIR), and setup and hold as well (ECO_FINAL_TIMING). Only
-# the cells that this repair adds or resizes move, and only the nets whose
-# pins changed or moved are routed again. A block without full rounds
-# (the top, whose full route takes half an hour) gets its routed repair
-# this way.
-if {[info exists ::env(ECO_FINAL_REPAIR)] && $::env(ECO_FINAL_REPAIR)} {
-  # The repairs estimate the nets that they change from the placement. On
-  # global routes they stopped on a net whose route no longer reached all
-  # its pins (RSZ-0074, in trials on R13's routed database).
-  estimate_parasitics -placement
-  read_parasitics $rules
-  utl::info FLW 824 "final repair"
-  report_worst_slack -max
-  report_worst_slack -min
-
-  # The routed database is kept before the repair, so that a repair that
-  # stops can be run again without the route.
-  write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
-
-  set units [$block getDbUnitsPerMicron]
-  set masters {}
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  set pins {}
-  foreach net [$block getNets] {
-    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
-  }
-  global_route -start_incremental
-  if {[info exists ::env(ECO_FINAL_TIMING)] && $::env(ECO_FINAL_TIMING)} {
-    # every failing endpoint
-    set ::env(TNS_END_PERCENT) 100
-    repair_timing_helper -setup
-
-    # Timing repair cannot buffer on a routed database (RSZ-0074, no global
-    # route of the net), and R13's worst path ended in an sg13g2_xnor2_1
-    # driving 0.1 pF at 1.3 ns of slew. A block may have each gate on a
-    # path still failing whose output slew exceeds ECO_REPEATER_SLEW get
-    # an sg13g2_buf_8 beside it that drives the gate's loads.
-    if {[info exists ::env(ECO_REPEATER_SLEW)]} {
-      set drivers {}
-      foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-                          -slack_max $::env(SETUP_SLACK_MARGIN)] {
-        foreach pin [[$path_end path] pins] {
-          if {[get_property $pin direction] eq "output" && [get_property $pin slew_max] > $::env(ECO_REPEATER_SLEW)} {
-            lappend drivers [get_full_name $pin]
-          }
-        }
-      }
-      set repeaters 0
-      foreach name [lsort -unique $drivers] {
-        set pin [get_pins $name]
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        set net [get_nets -of_objects $pin]
-        if {[[$inst getMaster] getName] in {sg13g2_buf_8 sg13g2_buf_16} || [[sta::sta_to_db_net $net] isDoNotTouch]} continue
-        lassign [$inst getLocation] x y
-        incr repeaters
-        insert_buffer -buffer_cell sg13g2_buf_8 -net $net -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-          -buffer_name eco_repeater_$repeaters -net_name eco_repeater_net_$repeaters
-      }
-      utl::info FLW 838 "$repeaters repeaters on failing paths"
-      if {$repeaters} {
-        repair_timing_helper -setup
-      }
-    }
-    repair_timing_helper -hold
-
-    # Hold repair leaves endpoints fed straight from a partition's output
-    # pin, which it does not buffer (RSZ-0064, 0.298 ns at near_cir_valid[1]
-    # in R14's global-route stage). Each such endpoint whose setup slack
-    # allows it gets a delay cell at its pin, for up to four rounds.
-    set margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0.0}]
-    set delays 0
-    for {set round 1} {$round <= 4} {incr round} {
-      set endpoints {}
-      foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
-        lappend endpoints [get_full_name [lindex [[$path_end path] pins] 0]]
-      }
-      set added 0
-      foreach name [lsort -unique $endpoints] {
-        set pin [get_pins -quiet $name]
-        if {![llength $pin]} continue
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        if {[[$inst getMaster] getType] ne "CORE" || [get_property $pin slack_max] < 1.0} {
-          utl::warn FLW 844 "no delay cell at $name"
-          continue
-        }
-        lassign [$inst getLocation] x y
-        incr delays
-        incr added
-        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
-          -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-          -buffer_name eco_hold_$delays -net_name eco_hold_net_$delays
-      }
-      if {!$added} break
-    }
-    utl::info FLW 845 "$delays delay cells at hold endpoints"
-  }
-
-  buffer_ports final
-
-  # OpenROAD's electrical repair stopped on a scan-enable net of the top
-  # that it had just split (ODB-1200, a load no longer on the net, R13),
-  # and left a half-split net over the capacitance limit. The scan-enable
-  # nets, repaired at every stage before routing, are held here. Should
-  # the repair stop for another cause, the flow goes on with the changes
-  # that it made before, and sign-off judges the result.
-  set scan_enable {}
-  foreach net [$block getNets] {
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SCE" && [$iterm isInputSignal]} {
-        lappend scan_enable $net
-        $net setDoNotTouch 1
-        break
-      }
-    }
-  }
-  utl::info FLW 837 "[llength $scan_enable] scan-enable nets held in the electrical repair"
-
-  # The repair also stops on a net whose global route no longer reaches all
-  # its pins (RSZ-0074). Each such net is held, and the repair starts
-  # again, at about 5 seconds a restart. A trial on R13's routed database
-  # met over 200 such nets, so after 20 restarts the drivers of the nets
-  # still over a limit get repeaters instead.
-  set held_nets $scan_enable
-  for {set attempt 1} {$attempt <= 20} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {repair_design_helper} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} break
-    if {![regexp {RSZ-0074[^\n]*net '([^']+)'} $log -> name] || $attempt == 20} {
-      utl::warn FLW 835 "electrical repair stopped: $message"
-      break
-    }
-    set net [sta::sta_to_db_net [get_nets $name]]
-    $net setDoNotTouch 1
-    lappend held_nets $net
-    utl::warn FLW 839 "electrical repair holds $name, whose global route misses some of its pins"
-  }
-  foreach net $held_nets {
-    $net setDoNotTouch 0
-  }
-  if {[info exists ::env(ECO_REPEATER_SLEW)]} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -max_capacitance -violators
-    set report [sta::redirect_string_end]
-    set drivers {}
-    foreach line [split $report \n] {
-      if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
-      set pin [get_pins -quiet $name]
-      if {![llength $pin]} {
-        utl::warn FLW 841 "no repeater for $name, which is not a cell's pin"
-        continue
-      }
-      foreach load [get_pins -of_objects [get_nets -of_objects $pin]] {
-        if {[get_property $load direction] eq "output"} {
-          lappend drivers [get_full_name $load]
-        }
-      }
-    }
-    set electrical 0
-    foreach name [lsort -unique $drivers] {
-      set pin [get_pins $name]
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      if {[[$inst getMaster] getType] ne "CORE" || [[$inst getMaster] getName] in {sg13g2_buf_8 sg13g2_buf_16}} {
-        utl::warn FLW 842 "no repeater for the net of $name"
-        continue
-      }
-      lassign [$inst getLocation] x y
-      incr electrical
-      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] \
-        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-        -buffer_name eco_electrical_$electrical -net_name eco_electrical_net_$electrical
-    }
-    utl::info FLW 843 "$electrical repeaters on nets over the slew or capacitance limit"
-  }
-
-  set changed {}
-  set held {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-      lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  utl::info FLW 825 "[llength $changed] cells added or resized"
-  if {[llength $changed]} {
-    detailed_placement
-  }
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-
-  # Timing repair also removes buffers, which joins two nets into one
-  # whose old wire reaches only part of its pins, so every net whose pins
-  # changed is routed again along with the nets of moved cells.
-  set nets {}
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        lappend nets $net
-      }
-    }
-  }
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    if {![dict exists $pins $name] || [dict get $pins $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]} {
-      lappend nets $net
-    }
-  }
-  set nets [lsort -unique $nets]
-  utl::info FLW 831 "[llength $nets] nets routed again"
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
-  global_connect
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1 {*}$route_args
-  if {[add_antenna_diodes]} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1 {*}$route_args
-  }
-}
-
 # Nets that the detailed router left with violations are routed again from
 # fresh guides. On the top it kept 18 shorts between TopMetal1 wires and
 # the partitions' supply straps through its last 40 iterations (R09).
@@ -438,27 +204,299 @@ proc violating_nets {report} {
 # These reroutes can break antenna rules again, and R12's last two left 8
 # nets over at sign-off, so each pass ends with an antenna repair. R13's
 # third pass still added diodes and left one net over, so up to five
-# passes run until one finds nothing to do.
-set report $::env(REPORTS_DIR)/5_route_drc.rpt
-for {set pass 1} {$pass <= 5} {incr pass} {
-  set nets [violating_nets $report]
-  if {[llength $nets]} {
-    utl::info FLW 822 "routing [llength $nets] nets with violations again"
+# passes run until one finds nothing to do. R14's router kept the same
+# two nets at the die's edge through all five, about 7 minutes each, so
+# the passes also end when a route of their own leaves the same nets.
+proc route_violations {route_args} {
+  set report $::env(REPORTS_DIR)/5_route_drc.rpt
+  set last {}
+  for {set pass 1} {$pass <= 5} {incr pass} {
+    set nets [violating_nets $report]
+    if {[llength $nets] && $nets eq $last} {
+      utl::info FLW 848 "[llength $nets] nets keep their violations after a route of their own"
+      break
+    }
+    set last $nets
+    if {[llength $nets]} {
+      utl::info FLW 822 "routing [llength $nets] nets with violations again"
+      global_route -start_incremental
+      foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+      global_route -end_incremental -allow_congestion
+      detailed_route -output_drc $report -verbose 1 {*}$route_args
+    }
+    if {[add_antenna_diodes]} {
+      detailed_route -output_drc $report -verbose 1 {*}$route_args
+    } elseif {![llength $nets]} {
+      break
+    }
+  }
+}
+
+# pins over the slew or capacitance limit
+proc electrical_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+
+# The last round's route moves wires again, and in trials it left a pin or
+# two up to 2% over the slew or capacitance limit at sign-off (R10). A
+# block may repair slew and capacitance once more on the final route
+# (ECO_FINAL_REPAIR), and setup and hold as well (ECO_FINAL_TIMING). Only
+# the cells that this repair adds or resizes move, and only the nets whose
+# pins changed or moved are routed again. A block without full rounds
+# (the top, whose full route takes half an hour) gets its routed repair
+# this way.
+if {[info exists ::env(ECO_FINAL_REPAIR)] && $::env(ECO_FINAL_REPAIR)} {
+  # Wires that the reroute moves can open misses again, as R14's did (a
+  # path at -0.043 ns before the repair ended at -0.174 ns at sign-off). A
+  # block may give the routed repair further passes (ECO_FINAL_PASSES),
+  # each on a new extraction, which stop once the route meets setup, hold,
+  # slew and capacitance.
+  set passes [expr {[info exists ::env(ECO_FINAL_PASSES)] ? $::env(ECO_FINAL_PASSES) : 1}]
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    # The repairs estimate the nets that they change from the placement. On
+    # global routes they stopped on a net whose route no longer reached all
+    # its pins (RSZ-0074, in trials on R13's routed database).
+    estimate_parasitics -placement
+    read_parasitics $rules
+    utl::info FLW 824 "final repair, pass $pass"
+    report_worst_slack -max
+    report_worst_slack -min
+    if {$pass > 1 && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && ![llength [electrical_violators]]} {
+      utl::info FLW 847 "the route meets setup, hold, slew and capacitance"
+      break
+    }
+
+    # The routed database is kept before the repair, so that a repair that
+    # stops can be run again without the route.
+    if {$pass == 1} {
+      write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
+    }
+
+    set units [$block getDbUnitsPerMicron]
+    set masters {}
+    foreach inst [$block getInsts] {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    set pins {}
+    foreach net [$block getNets] {
+      dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+    }
     global_route -start_incremental
+    if {[info exists ::env(ECO_FINAL_TIMING)] && $::env(ECO_FINAL_TIMING)} {
+      # every failing endpoint
+      set ::env(TNS_END_PERCENT) 100
+      repair_timing_helper -setup
+
+      # Timing repair cannot buffer on a routed database (RSZ-0074, no global
+      # route of the net), and R13's worst path ended in an sg13g2_xnor2_1
+      # driving 0.1 pF at 1.3 ns of slew. A block may have each gate on a
+      # path still failing whose output slew exceeds ECO_REPEATER_SLEW get
+      # an sg13g2_buf_8 beside it that drives the gate's loads.
+      if {[info exists ::env(ECO_REPEATER_SLEW)]} {
+        set drivers {}
+        foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                            -slack_max $::env(SETUP_SLACK_MARGIN)] {
+          foreach pin [[$path_end path] pins] {
+            if {[get_property $pin direction] eq "output" && [get_property $pin slew_max] > $::env(ECO_REPEATER_SLEW)} {
+              lappend drivers [get_full_name $pin]
+            }
+          }
+        }
+        set repeaters 0
+        foreach name [lsort -unique $drivers] {
+          set pin [get_pins $name]
+          set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+          set net [get_nets -of_objects $pin]
+          if {[[$inst getMaster] getName] in {sg13g2_buf_8 sg13g2_buf_16} || [[sta::sta_to_db_net $net] isDoNotTouch]} continue
+          lassign [$inst getLocation] x y
+          incr repeaters
+          insert_buffer -buffer_cell sg13g2_buf_8 -net $net -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+            -buffer_name eco_repeater_${pass}_$repeaters -net_name eco_repeater_net_${pass}_$repeaters
+        }
+        utl::info FLW 838 "$repeaters repeaters on failing paths"
+        if {$repeaters} {
+          repair_timing_helper -setup
+        }
+      }
+      repair_timing_helper -hold
+
+      # Hold repair leaves endpoints fed straight from a partition's output
+      # pin, which it does not buffer (RSZ-0064, 0.298 ns at near_cir_valid[1]
+      # in R14's global-route stage). Each such endpoint whose setup slack
+      # allows it gets a delay cell at its pin, for up to four rounds.
+      set margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0.0}]
+      set delays 0
+      for {set round 1} {$round <= 4} {incr round} {
+        set endpoints {}
+        foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+          lappend endpoints [get_full_name [lindex [[$path_end path] pins] 0]]
+        }
+        set added 0
+        foreach name [lsort -unique $endpoints] {
+          set pin [get_pins -quiet $name]
+          if {![llength $pin]} continue
+          set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+          if {[[$inst getMaster] getType] ne "CORE" || [get_property $pin slack_max] < 1.0} {
+            utl::warn FLW 844 "no delay cell at $name"
+            continue
+          }
+          lassign [$inst getLocation] x y
+          incr delays
+          incr added
+          insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
+            -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+            -buffer_name eco_hold_${pass}_$delays -net_name eco_hold_net_${pass}_$delays
+        }
+        if {!$added} break
+      }
+      utl::info FLW 845 "$delays delay cells at hold endpoints"
+    }
+
+    # a port buffer of each pass names its pass after the first
+    buffer_ports [expr {$pass == 1 ? "final" : "final$pass"}]
+
+    # OpenROAD's electrical repair stopped on a scan-enable net of the top
+    # that it had just split (ODB-1200, a load no longer on the net, R13),
+    # and left a half-split net over the capacitance limit. The scan-enable
+    # nets, repaired at every stage before routing, are held here. Should
+    # the repair stop for another cause, the flow goes on with the changes
+    # that it made before, and sign-off judges the result.
+    set scan_enable {}
+    foreach net [$block getNets] {
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCE" && [$iterm isInputSignal]} {
+          lappend scan_enable $net
+          $net setDoNotTouch 1
+          break
+        }
+      }
+    }
+    utl::info FLW 837 "[llength $scan_enable] scan-enable nets held in the electrical repair"
+
+    # The repair also stops on a net whose global route no longer reaches all
+    # its pins (RSZ-0074). Each such net is held, and the repair starts
+    # again, at about 5 seconds a restart. A trial on R13's routed database
+    # met over 200 such nets, so after 20 restarts the drivers of the nets
+    # still over a limit get repeaters instead.
+    set held_nets $scan_enable
+    for {set attempt 1} {$attempt <= 20} {incr attempt} {
+      utl::teeStringBegin
+      set failed [catch {repair_design_helper} message]
+      set log [utl::teeStringEnd]
+      if {!$failed} break
+      if {![regexp {RSZ-0074[^\n]*net '([^']+)'} $log -> name] || $attempt == 20} {
+        utl::warn FLW 835 "electrical repair stopped: $message"
+        break
+      }
+      set net [sta::sta_to_db_net [get_nets $name]]
+      $net setDoNotTouch 1
+      lappend held_nets $net
+      utl::warn FLW 839 "electrical repair holds $name, whose global route misses some of its pins"
+    }
+    foreach net $held_nets {
+      $net setDoNotTouch 0
+    }
+    if {[info exists ::env(ECO_REPEATER_SLEW)]} {
+      set drivers {}
+      foreach name [electrical_violators] {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+          utl::warn FLW 841 "no repeater for $name, which is not a cell's pin"
+          continue
+        }
+        foreach load [get_pins -of_objects [get_nets -of_objects $pin]] {
+          if {[get_property $load direction] eq "output"} {
+            lappend drivers [get_full_name $load]
+          }
+        }
+      }
+      set electrical 0
+      foreach name [lsort -unique $drivers] {
+        set pin [get_pins $name]
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[[$inst getMaster] getType] ne "CORE" || [[$inst getMaster] getName] in {sg13g2_buf_8 sg13g2_buf_16}} {
+          utl::warn FLW 842 "no repeater for the net of $name"
+          continue
+        }
+        lassign [$inst getLocation] x y
+        incr electrical
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] \
+          -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+          -buffer_name eco_electrical_${pass}_$electrical -net_name eco_electrical_net_${pass}_$electrical
+      }
+      utl::info FLW 843 "$electrical repeaters on nets over the slew or capacitance limit"
+    }
+
+    set changed {}
+    set held {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+      } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+    utl::info FLW 825 "[llength $changed] cells added or resized"
+    if {[llength $changed]} {
+      detailed_placement
+    }
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+
+    # Timing repair also removes buffers, which joins two nets into one
+    # whose old wire reaches only part of its pins, so every net whose pins
+    # changed is routed again along with the nets of moved cells.
+    set nets {}
+    foreach inst $changed {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          lappend nets $net
+        }
+      }
+    }
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} continue
+      set name [$net getName]
+      if {![dict exists $pins $name] || [dict get $pins $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]} {
+        lappend nets $net
+      }
+    }
+    set nets [lsort -unique $nets]
+    utl::info FLW 831 "[llength $nets] nets routed again"
     foreach net $nets {
       set wire [$net getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
       }
     }
-    global_route -end_incremental -allow_congestion
-    detailed_route -output_drc $report -verbose 1 {*}$route_args
+    global_route -end_incremental
+    global_connect
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1 {*}$route_args
+    if {[add_antenna_diodes]} {
+      detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1 {*}$route_args
+    }
+    route_violations $route_args
   }
-  if {[add_antenna_diodes]} {
-    detailed_route -output_drc $report -verbose 1 {*}$route_args
-  } elseif {![llength $nets]} {
-    break
-  }
+} else {
+  route_violations $route_args
 }
 
 # The routed database is written next, without a further extraction, which

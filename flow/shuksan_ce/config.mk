@@ -144,6 +144,10 @@ export ECO_SETUP_MARGIN = 0.2
 # the slow corner's maximum capacitance, as sign-off reads it (eco.tcl)
 export ECO_SLOW_CAPACITANCE = 1.12
 export ECO_HOLD_MARGIN = 0.05
+# R14's reroute after its repair took a path from -0.043 ns to -0.174 ns
+# and left 9 slew and 2 capacitance pins, so the repair runs again on a new
+# extraction until the route meets them, up to three passes.
+export ECO_FINAL_PASSES = 3
 
 # finishing
 # No metal fill at the top. The stock fill reads the partitions through
