@@ -212,13 +212,15 @@ port-record:
 clean-block:
 	rm -rf $(WORK)
 
-# The checks that run on every landing. Each level's bench, coverage and
-# mutants run beside the model's tests and the flow, since signoff compiles
-# each of its three bench models for about ten minutes on one core, and
-# below -j 5 one model at a time. Each branch writes a log of its own and
-# runs to its end, and the logs are printed once all have ended.
+# The checks that run on every landing. Each level's bench and coverage
+# run beside the model's tests and the flow, since signoff compiles each of
+# its three bench models for about ten minutes on one core, and below -j 5
+# one model at a time. Each branch writes a log of its own and runs to its
+# end, and the logs are printed once all have ended. The mutants run in
+# make signoff alone, since they end about 28 minutes into a level's run
+# and CI took 34 minutes with them.
 CI_SIGNOFF_CORES ?= $(NUM_CORES)
-CI_CHECKS = lock,design,bench,mutants,coverage
+CI_CHECKS = lock,design,bench,coverage
 CI_LOGS = $(BUILD)/ci
 CI_BRANCHES = ce_antenna shuksan_ce tests flow
 
