@@ -138,12 +138,16 @@ $(SKY130)/reports/summary.txt: $(SKY130_RTL_FILES) $(wildcard $(PROJECT)/flow/sk
 
 # every level from the RTL to GDS, then sign-off and the project's own
 # scripts. The sign-off verdicts are read from their reports, since an open
-# run exits 0.
+# run exits 0. The partition's sign-off, about 80 minutes, runs beside the
+# top's build on PARTITION_SIGNOFF_CORES, so that the whole run fits in
+# about six hours.
+PARTITION_SIGNOFF_CORES ?= 6
 signoff:
 	$(MAKE) --no-print-directory final BLOCK=ce_antenna
 	$(MAKE) --no-print-directory abstract
-	$(MAKE) --no-print-directory final BLOCK=shuksan_ce
-	signoff run signoff/ce_antenna.toml -j $(NUM_CORES)
+	signoff run signoff/ce_antenna.toml -j $(PARTITION_SIGNOFF_CORES) > $(BUILD)/signoff-ce_antenna.log 2>&1 & partition=$$!; \
+	$(MAKE) --no-print-directory final BLOCK=shuksan_ce; top=$$?; \
+	wait $$partition; cat $(BUILD)/signoff-ce_antenna.log; test $$top = 0
 	signoff run signoff/shuksan_ce.toml -j $(NUM_CORES)
 	$(MAKE) --no-print-directory sky130
 	$(MAKE) --no-print-directory own-checks
