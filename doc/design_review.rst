@@ -269,7 +269,8 @@ R12), whose record gives the figures.
      - The release reference is built from a clean checkout at a pinned
        thread count, and a stage run twice is compared by its database's
        checksum.
-     - Runs record of R12.
+     - Runs records of R12 and R15, where R15p's databases through the
+       global route have R14p's checksums at five threads.
 
 Findings on the second outline
 ------------------------------

@@ -354,3 +354,20 @@ Routed figures are sign-off's, on its own extraction.
      - 0 overflow; 6 Metal3 spacing faults left by the router at the west
        edge
      - 2,908.80 x 1,897.56 um, 1.53:1
+   * - R15p
+     - ``ce_antenna``
+     - routed with GDS, repairs at the maximum capacitance
+     - +0.435
+     - 0.0
+     - +0.059
+     - DRC clean; SIGNOFF FAIL, rtl check with 13 registers unpartnered
+     - 1,429.44 x 635.04 um, 228,014 um2 of cells
+   * - R15
+     - ``shuksan_ce``
+     - routed repair in passes on R14p's views; stopped in the route stage
+     - -0.20 before the repair
+     -
+     - -0.41 before the repair
+     - 201 violations after the repair's reroutes, TopMetal1 shorts over
+       the partitions
+     - 2,908.80 x 1,897.56 um, 1.53:1
