@@ -151,17 +151,28 @@ The last report holds 195 shorts and 6 spacing faults. The shorts lie on
 TopMetal1 over ``u_ant0`` and ``u_ant3``, between the top's broadcast nets
 to the north partitions (``near_sym_gold_x2``, ``near_cfg_window_pre``,
 ``near_cfg_port_enable``) and the partitions' supply straps and
-obstructions. Over a partition TopMetal1 is the only free layer, and the
-reroutes take fresh global routes that may overflow
-(``allow_congestion``, which the top sets for its first route), so the
-detailed router is handed more wires over the straps than their gaps hold.
-R15 was stopped 3 hours 25 minutes into its route stage, in its second
-pass over violating nets, since it could not end in time for sign-off.
+obstructions. Over a partition TopMetal1 is the only free layer. R15 was
+stopped 3 hours 25 minutes into its route stage, in its second pass over
+violating nets, since it could not end in time for sign-off.
 
-The next attempt keeps the reroutes after the first route from overflowing
-over the partitions, and has them route only the nets whose pins moved.
-It can be judged at the incremental global route, before any detailed
-routing.
+The top's route stage lets the global router overflow
+(``allow_congestion``), and the reroutes inherit that. A probe
+(``tools/reroute_guides.tcl``) repeated the first pass's repair on R15's
+database before the repair and stopped at the reroute's global route, once
+with overflow allowed and once without. On the database read back, the
+repair changed 129 cells and 321 nets, where R15's own changed 164 and 414.
+Both probes gave the 706 nets then without wires the same guides, 51 of
+them on TopMetal1 over a partition, and neither overflowed, so the
+overflow setting is not the cause.
+
+.. code-block:: text
+
+   probe: allow 0, 706 rerouted nets, 51 TopMetal1 guide boxes over a partition
+   probe: allow 1, 706 rerouted nets, 51 TopMetal1 guide boxes over a partition
+
+The cause of the shorts is open. The next attempt compares these guides
+with those of R14's reroute, which converged, and judges a fix at the
+incremental global route before any detailed routing.
 
 .. list-table::
    :header-rows: 1
