@@ -167,12 +167,16 @@ overflow setting is not the cause.
 
 .. code-block:: text
 
-   probe: allow 0, 706 rerouted nets, 51 TopMetal1 guide boxes over a partition
-   probe: allow 1, 706 rerouted nets, 51 TopMetal1 guide boxes over a partition
+   R15  probe: allow 0, 706 rerouted nets, 51 TopMetal1 guide boxes over a partition
+   R15  probe: allow 1, 706 rerouted nets, 51 TopMetal1 guide boxes over a partition
+   R14  probe: allow 1, 754 rerouted nets, 45 TopMetal1 guide boxes over a partition
 
-The cause of the shorts is open. The next attempt compares these guides
-with those of R14's reroute, which converged, and judges a fix at the
-incremental global route before any detailed routing.
+R14's database before its repair, probed the same way, gives about as many
+such guides, and R14's reroute converged. The partition abstracts of R13p
+and R14p differ only where their Metal1 to Metal5 obstruction starts at
+the west edge. So the cause of R15's shorts is open, and the next attempt
+looks for it in the detailed router's first iterations on the rerouted
+nets before changing the flow.
 
 .. list-table::
    :header-rows: 1
