@@ -41,11 +41,12 @@ back from disk.
    [INFO FLW-0831] 119 nets routed again
    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(0.96, 228.48) end=(1.92, 229.32), layer Metal3 on net ring_out_data[8]
 
-The router keeps its own copy of the design between runs in one session,
-and only a design read from disk has its wires imported again, which fails
-on the short jogs at port and partition pins. A repair that reroutes must
-therefore run inside the route stage, as the passes do, and a stage after
-the route can only size cells in place.
+R14's route stage rerouted 523 nets of the same database without this
+error, which suggests that the router keeps its own copy of the design
+between runs in one session and imports the wires again only from a
+database read from disk, where the short jogs at port and partition pins
+fail. A repair that reroutes therefore runs inside the route stage, as
+the passes do.
 
 Partition R15p
 --------------
@@ -86,6 +87,7 @@ A second sign-off of R15p was started to see whether the result repeats.
    figures: ... setup_slack_ns=0.43541 hold_slack_ns=0.058802 power_mw=14.992 ...
    port_diodes: pass, 122 inputs each with a diode on the port's net
    antenna: pass, 0 shapes over 220, 0 standing
+   SCAN PASS
 
 The sign-off compared the lock, which R14p's, run from a checkout without
 the lock beside it, had not.
