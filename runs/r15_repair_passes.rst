@@ -75,7 +75,11 @@ check on a netlist synthesized to the same checksum from the same RTL, and
 the comparison of the final netlist with the synthesized one (equiv)
 passes in both. R15p's check ran while the top routed on eight threads
 beside it, and its second attempt used a lower conflict limit than R14p's.
-A second sign-off of R15p was started to see whether the result repeats.
+A second sign-off of R15p on the same files (four jobs, its own output
+folder) passed the rtl check with every point proved, so the check's
+verdict on this netlist depends on the run. That second run had passed 27
+checks and was still in its DRC, gate simulation and mutants when this
+record was written, so neither run is a SIGNOFF PASS.
 
 .. code-block:: text
 
@@ -84,6 +88,7 @@ A second sign-off of R15p was started to see whether the result repeats.
               u_fft.u_butterfly.second_difference_i[10], ...
          note: 13 registers of the RTL have no partner: u_fft.u_multiplier.operand_difference_q[0], ...
    SIGNOFF FAIL ce_antenna (not signed off): 29 passed; failed: rtl
+   second run:  PASS  rtl  6 of 6 items passed
    figures: ... setup_slack_ns=0.43541 hold_slack_ns=0.058802 power_mw=14.992 ...
    port_diodes: pass, 122 inputs each with a diode on the port's net
    antenna: pass, 0 shapes over 220, 0 standing
@@ -203,7 +208,7 @@ nets before changing the flow.
      - 1 h 20 min
    * - Sign-off
      - electrical fails
-     - rtl fails
+     - rtl fails in the first run, passes in the second
 
 .. list-table::
    :header-rows: 1
