@@ -78,8 +78,9 @@ beside it, and its second attempt used a lower conflict limit than R14p's.
 A second sign-off of R15p on the same files (four jobs, its own output
 folder) passed the rtl check with every point proved, so the check's
 verdict on this netlist depends on the run. That second run had passed 27
-checks and was still in its DRC, gate simulation and mutants when this
-record was written, so neither run is a SIGNOFF PASS.
+checks, gate simulation and mutants among them, and was still in its DRC
+when this record was written, so neither run is a SIGNOFF PASS. The first
+run's DRC passed on the same GDS.
 
 .. code-block:: text
 
