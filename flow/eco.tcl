@@ -286,6 +286,14 @@ if {[info exists ::env(ECO_FINAL_REPAIR)] && $::env(ECO_FINAL_REPAIR)} {
       write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
     }
 
+    # A block that routes every net again after its repair
+    # (ECO_FINAL_FULL_ROUTE) takes its antenna diodes here, before that
+    # route, rather than after its first route with two routes of their own.
+    set full_route [expr {[info exists ::env(ECO_FINAL_FULL_ROUTE)] && $::env(ECO_FINAL_FULL_ROUTE)}]
+    if {$full_route} {
+      add_antenna_diodes
+    }
+
     set units [$block getDbUnitsPerMicron]
     set masters {}
     foreach inst [$block getInsts] {
@@ -480,6 +488,20 @@ if {[info exists ::env(ECO_FINAL_REPAIR)] && $::env(ECO_FINAL_REPAIR)} {
       }
     }
     set nets [lsort -unique $nets]
+
+    # Routing only the changed nets among fixed wires did not converge on the
+    # top. R15's reroute of 414 nets stalled at 105 violations, TopMetal1
+    # shorts over the partitions where only that layer is free, and each
+    # later route added more. Its first route of every net ended with 2. A
+    # full route keeps every unchanged net's global route as its guide.
+    if {$full_route} {
+      set nets {}
+      foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+          lappend nets $net
+        }
+      }
+    }
     utl::info FLW 831 "[llength $nets] nets routed again"
     foreach net $nets {
       set wire [$net getWire]

@@ -146,8 +146,15 @@ export ECO_SLOW_CAPACITANCE = 1.12
 export ECO_HOLD_MARGIN = 0.05
 # R14's reroute after its repair took a path from -0.043 ns to -0.174 ns
 # and left 9 slew and 2 capacitance pins, so the repair runs again on a new
-# extraction until the route meets them, up to three passes.
-export ECO_FINAL_PASSES = 3
+# extraction until the route meets them. Each pass routes every net again
+# on the kept guides, about 35 minutes at eight threads, since R15's
+# reroute of the changed nets alone did not converge. Two passes keep the
+# stage within about two and a half hours.
+export ECO_FINAL_PASSES = 2
+export ECO_FINAL_FULL_ROUTE = 1
+# The routed repair adds the antenna diodes before its full route, so the
+# stage's own repair and its two routes are skipped.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # finishing
 # No metal fill at the top. The stock fill reads the partitions through
