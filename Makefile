@@ -31,7 +31,7 @@ SLOW_LIBS_shuksan_ce = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow
 	$(BUILD)/ihp/sram/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
 	$(PARTITION_VIEWS)/ce_antenna_slow.lib
 
-.PHONY: setup synth floorplan place cts route final abstract floorplan-check early pictures power-sources sky130 signoff own-checks antenna-strict handoff clean-block ci
+.PHONY: setup synth floorplan place cts route final eco abstract floorplan-check early pictures power-sources sky130 signoff own-checks antenna-strict handoff clean-block ci
 
 setup: $(BUILD)/ihp/setup.mk
 
@@ -65,6 +65,15 @@ route: cts
 	$(ORFS) route
 
 final: route
+	$(ORFS) finish
+	ln -sf results/6_final.odb $(WORK)/final.odb
+
+# the routed repair again on the routed level, as a stage of its own, and
+# the finish on its result
+ECO_STAGE_PASSES ?= 1
+eco:
+	test -f $(RESULTS)/5_2_route.odb || { echo "$(BLOCK) is not routed"; exit 1; }
+	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco_stage.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_STAGE_PASSES=$(ECO_STAGE_PASSES)
 	$(ORFS) finish
 	ln -sf results/6_final.odb $(WORK)/final.odb
 

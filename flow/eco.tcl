@@ -275,7 +275,7 @@ if {[info exists ::env(ECO_FINAL_REPAIR)] && $::env(ECO_FINAL_REPAIR)} {
     utl::info FLW 824 "final repair, pass $pass"
     report_worst_slack -max
     report_worst_slack -min
-    if {$pass > 1 && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && ![llength [electrical_violators]]} {
+    if {($pass > 1 || [info exists ::env(ECO_CHECK_FIRST)]) && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && ![llength [electrical_violators]]} {
       utl::info FLW 847 "the route meets setup, hold, slew and capacitance"
       break
     }

@@ -1,0 +1,22 @@
+# The routed repair as a stage of its own, on the routed database that the
+# route stage wrote. The database before it is kept, and the finish stage
+# then runs again on the repaired route.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+file copy -force $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_route_before_eco.odb
+
+# A routed database read back from disk holds wires at port, macro and
+# partition pins that the detailed router rejects as non-orthogonal
+# (DRT-1010). On R15's top it named 33 nets, and with their wires removed
+# 28 others, so each pass of this stage routes every net again.
+set ::env(ECO_FINAL_REPAIR) 1
+set ::env(ECO_FINAL_FULL_ROUTE) 1
+set ::env(ECO_FINAL_PASSES) $::env(ECO_STAGE_PASSES)
+set ::env(ECO_CHECK_FIRST) 1
+source $::env(PROJECT)/flow/eco.tcl
+
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+  error "the repaired route leaves nets unrouted"
+}
+write_db $::env(RESULTS_DIR)/5_2_route.odb
