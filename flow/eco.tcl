@@ -289,9 +289,12 @@ if {[info exists ::env(ECO_FINAL_REPAIR)] && $::env(ECO_FINAL_REPAIR)} {
     # A block that routes every net again after its repair
     # (ECO_FINAL_FULL_ROUTE) takes its antenna diodes here, before that
     # route, rather than after its first route with two routes of their own.
+    # The diodes change the netlist, and the repairs refuse parasitics read
+    # before that (EST-0104), so the block is extracted again.
     set full_route [expr {[info exists ::env(ECO_FINAL_FULL_ROUTE)] && $::env(ECO_FINAL_FULL_ROUTE)}]
-    if {$full_route} {
-      add_antenna_diodes
+    if {$full_route && [add_antenna_diodes]} {
+      estimate_parasitics -placement
+      read_parasitics $rules
     }
 
     set units [$block getDbUnitsPerMicron]
