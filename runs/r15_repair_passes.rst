@@ -242,4 +242,5 @@ record. The top's RTL checks were run apart at this commit (``signoff run
 surviving mutant (90, in the estimator's decision counter). Whether the
 passes after the first converge on a route is untested, since R15 did not
 reach its second pass. R15p's second sign-off had not finished its DRC, so
-the partition has no single run that passes.
+the partition had no single run that passed when this record was written.
+A third run on the same files is a SIGNOFF PASS (runs record R16).

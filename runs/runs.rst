@@ -360,8 +360,8 @@ Routed figures are sign-off's, on its own extraction.
      - +0.435
      - 0.0
      - +0.059
-     - DRC clean; SIGNOFF FAIL, rtl check with 13 registers unpartnered,
-       passed in a second run that had not finished
+     - DRC clean; SIGNOFF FAIL, rtl check with 13 registers unpartnered;
+       SIGNOFF PASS in a third run on the same files
      - 1,429.44 x 635.04 um, 228,014 um2 of cells
    * - R15
      - ``shuksan_ce``
