@@ -7,8 +7,16 @@ set ::clock_tree_built 1
 read_sdc $::env(CE_SDC)
 set_propagated_clock [all_clocks]
 
-# the kit's fanout limit, which the Liberty states and repair does not read
-set_max_fanout 8 [current_design]
+# The kit's fanout limit, which the Liberty states and repair does not read.
+# OpenROAD counts an antenna diode as a load and sign-off does not, so a
+# block whose routed repair adds diodes may set a higher limit
+# (ECO_FANOUT_LIMIT). R16's repair split 12 nets of eight loads and a diode
+# with sg13g2_buf_1 buffers, three of them on its worst path.
+set fanout_limit 8
+if {[info exists ::env(ECO_FANOUT_LIMIT)]} {
+  set fanout_limit $::env(ECO_FANOUT_LIMIT)
+}
+set_max_fanout $fanout_limit [current_design]
 
 # Every cell is placed and routed again below, so sizing need not keep the
 # footprint. Each block gives its own repair moves (ECO_SETUP_MOVES).
@@ -450,6 +458,13 @@ if {[info exists ::env(ECO_FINAL_REPAIR)] && $::env(ECO_FINAL_REPAIR)} {
           -buffer_name eco_electrical_${pass}_$electrical -net_name eco_electrical_net_${pass}_$electrical
       }
       utl::info FLW 843 "$electrical repeaters on nets over the slew or capacitance limit"
+    }
+
+    # The electrical repair comes after the timing repair, and in R16 it put
+    # an sg13g2_buf_1 of 0.69 ns on a path that the timing repair had just
+    # met, so setup is repaired once more by sizing.
+    if {[info exists ::env(ECO_FINAL_TIMING)] && $::env(ECO_FINAL_TIMING)} {
+      repair_timing_helper -setup
     }
 
     set changed {}

@@ -144,6 +144,9 @@ export ECO_SETUP_MARGIN = 0.2
 # the slow corner's maximum capacitance, as sign-off reads it (eco.tcl)
 export ECO_SLOW_CAPACITANCE = 1.12
 export ECO_HOLD_MARGIN = 0.05
+# Sign-off holds fanout to 8 without the diodes, and up to four diodes on a
+# net of eight loads are left unsplit (eco.tcl).
+export ECO_FANOUT_LIMIT = 12
 # R14's reroute after its repair took a path from -0.043 ns to -0.174 ns
 # and left 9 slew and 2 capacitance pins, so the repair runs again on a new
 # extraction until the route meets them. Each pass routes every net again
