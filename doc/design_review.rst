@@ -191,9 +191,10 @@ R12), whose record gives the figures.
        estimator's region as well global placement did not converge (R12's
        trials).
      - Placement of R13 at -0.005 ns against R12's -1.306 ns, and the
-       routed timing of R13 and R14. Open: R14 misses by 0.174 ns on 5
-       endpoints, where the window's gated clock arrives 0.69 ns after the
-       pipeline's.
+       routed timing of R13, R14 and R16. Open: R14 misses by 0.174 ns on
+       5 endpoints, where the window's gated clock arrives 0.69 ns after
+       the pipeline's, and R16b by 0.111 ns at the enable of the window's
+       clock gate, in sign-off's timing alone.
    * - D4
      - The bus ``near_sym_gold_x1`` to the north partitions reaches
        767.8 fF, since synthesis merged the four partitions' copies of each
@@ -207,10 +208,13 @@ R12), whose record gives the figures.
        partition's pin drives, so that it sizes its output buffers for the
        run to the strip (R13p). The routed repair reads the slow corner at
        sign-off's maximum capacitance and puts repeaters at the drivers of
-       nets still over a limit. Open: R14 keeps 9 slew and 2 capacitance
-       pins after its last reroute.
-     - Electrical and timing checks of R12's, R13's and R14's sign-off,
-       and R13p's sign-off.
+       nets still over a limit. Its electrical repair holds a fanout
+       limit of 12, since OpenROAD counts the diodes that the repair adds
+       as loads, and sign-off does not (R16). Open: R16 keeps 2
+       capacitance pins after its last full route; R16b meets every
+       electrical limit in sign-off's electrical check alone.
+     - Electrical and timing checks of the sign-off of R12, R13, R14 and
+       R16, sign-off's electrical check of R16b, and R13p's sign-off.
    * - D5
      - The top's TopMetal1 straps stand 10.08 um west of the partitions'
        straps and end 1.64 um below them, and bus wires over a partition

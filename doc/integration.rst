@@ -23,12 +23,12 @@ build are given in the shuksan_ce port record, and those of the partition
 in the ce_antenna port record. Both records are regenerated from each
 routed database by ``flow/port_record.tcl`` (``make port-record``), and
 ``make handoff`` writes them again beside the views. The records in the
-repository are those of R14 and of R13p, the partition inside it.
+repository are those of R16 and of R15p, the partition inside it.
 
-.. figure:: ../runs/r14_shuksan_ce_routed.png
-   :alt: routed top level of R14
+.. figure:: ../runs/r16_shuksan_ce_routed.png
+   :alt: routed top level of R16
 
-   The routed top level of R14, with the strip along the south edge and
+   The routed top level of R16, with the strip along the south edge and
    the two coefficient tables at its east end.
 
 Clocks
@@ -48,7 +48,7 @@ mode. The constraints define no other clock. The gated clocks behind the
      - Drives
      - Enters
      - Layer
-     - R14 position (um)
+     - R16 position (um)
    * - ``core_clk``
      - 7.142 ns (140 MHz)
      - 40 ns (25 MHz)
@@ -280,10 +280,10 @@ both levels list the scan ports as inserted by the layout stage, with
      - ``ring_clk``
      - the top's ring-side registers
 
-A chain holds at most 1,000 flops. In R14 each partition chain holds 305
+A chain holds at most 1,000 flops. In R16 each partition chain holds 305
 flops, and the longest chain at the top's ports 857. The scan shift
 simulation (``tests/scan/scan_shift.py``) passed through every chain of the
-final netlists of both levels in R13p and R14.
+final netlists of both levels in R15p and R16.
 
 ``test_mode`` and ``scan_en`` are static inputs on the west edge, and the
 scan ports ``scan_in[23:0]`` and ``scan_out[23:0]`` follow them northwards
@@ -351,16 +351,17 @@ is not part of this budget.
      - Top
      - Run
    * - Static IR drop, worst rail
-     - 0.14%
-     - 0.32%
-     - R13p, R14
+     - 0.13%
+     - 0.28%
+     - R15p, R16
    * - Power in the sustained workload, sign-off's typical corner
-     - 15.00 mW each
+     - 14.99 mW each
      - 94.5 mW in all
-     - R13p, R11
+     - R15p, R11
 
-The top's sign-off in R12 to R14 did not run the power check, so the top's
-power is R11's, on the first outline. The release build's figures are in its
+The top's sign-off in R12 to R14 did not run the power check, and R16's
+had not written its total when this was written, so the top's power is
+R11's, on the first outline. The release build's figures are in its
 run record and in the runs table (Runs).
 
 Routing layers and abstracts

@@ -372,3 +372,22 @@ Routed figures are sign-off's, on its own extraction.
      - 201 violations after the repair's reroutes, TopMetal1 shorts over
        the partitions
      - 2,908.80 x 1,897.56 um, 1.53:1
+   * - R16
+     - ``shuksan_ce``
+     - routed with GDS on R15p's views; routed repair in two passes, each
+       with a full route
+     - -0.738
+     - -4.56
+     - +0.003
+     - every route ended with 0 violations; LVS clean; DRC not finished
+     - 2,908.80 x 1,897.56 um, 1.53:1
+   * - R16b
+     - ``shuksan_ce``
+     - one more pass of the routed repair on R16, fanout limit 12 and setup
+       sized after the electrical repair; sign-off's timing alone
+     - -0.111
+     - -0.11
+     - +0.012
+     - full route ended with 0 violations; no slew, capacitance or fanout
+       miss
+     - 2,908.80 x 1,897.56 um, 1.53:1
