@@ -155,7 +155,7 @@ Sign-off's parasitics, electrical and slack checks alone (``--only``) on
 R16b read setup -0.111 ns on one endpoint, the enable of the window's
 clock gate (``u_interp/in_count[6]`` to ``u_interp/u_window_gate.u_cell/GATE``),
 hold +0.012 ns, and no slew, capacitance or fanout miss. R16b has no full
-sign-off, since that takes longer than the session had left.
+sign-off, since one takes longer than the time that was left for this record.
 
 .. code-block:: text
 
