@@ -191,10 +191,10 @@ R12), whose record gives the figures.
        estimator's region as well global placement did not converge (R12's
        trials).
      - Placement of R13 at -0.005 ns against R12's -1.306 ns, and the
-       routed timing of R13, R14 and R16. Open: R14 misses by 0.174 ns on
-       5 endpoints, where the window's gated clock arrives 0.69 ns after
-       the pipeline's, and R16b by 0.111 ns at the enable of the window's
-       clock gate, in sign-off's timing alone.
+       routed timing of R13, R14 and R16. Open: R16 misses by 0.738 ns on
+       15 endpoints, on a path where its routed repair put fanout buffers,
+       and R16b by 0.111 ns at the enable of the window's clock gate, in
+       sign-off's timing alone.
    * - D4
      - The bus ``near_sym_gold_x1`` to the north partitions reaches
        767.8 fF, since synthesis merged the four partitions' copies of each
