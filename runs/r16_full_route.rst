@@ -172,7 +172,7 @@ R16's sign-off
 R16's sign-off ran at eight jobs with R15p's sign-off beside it in the
 build. Every check that had ended when this record was written passes,
 except slack and electrical, which stay open under their pending rows.
-Its DRC had run 65 minutes, and two of the kit's decks, each on one
+Its DRC had run over an hour, and two of the kit's decks, each on one
 thread over the flat top, had not ended, as in R14. The decks that ended
 found nothing.
 
@@ -187,6 +187,8 @@ found nothing.
    PASS  routing      6 of 6 items passed
    PASS  ir           2 of 2 items passed     (worst drop 0.28%)
    PASS  rtl          6 of 6 items passed, 4421 s
+   PASS  mutants      2 of 2 items passed, 4783 s
+         note: survivor 90 (control): rtl/ce_dse_decision.sv:171: bit 1 of 'exceeded + {1'b0, exceeds}' inverted ...
 
 The project's own checks on R16, with R15p inside: scan shift passes on
 all 24 chains, the floorplan and pin checks pass, the stricter antenna
@@ -256,8 +258,8 @@ What failed or went unchecked
 R16's route stage failed in its repair (EST-0104), and the repair ran as
 ``make eco`` from the database that the stage had kept. A clean build at
 commit ``f221812`` would run the repair inside the route stage, and that
-has not been run. R16's DRC had not finished, and its mutants, goals and
-record were still to run, when this record was written, so R16 has no
+has not been run. R16's DRC had not finished, and its goals and record
+were still to run, when this record was written, so R16 has no
 verdict. R16b has only sign-off's parasitics, electrical and slack checks,
 and no DRC, LVS, flat timing, antenna reading, scan or trace run. Why the
 electrical repair stops on nets without a global route (RSZ-0074) in
