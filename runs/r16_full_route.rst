@@ -154,8 +154,11 @@ threads beside R16's sign-off, in 66 minutes with the finish.
 Sign-off's parasitics, electrical and slack checks alone (``--only``) on
 R16b read setup -0.111 ns on one endpoint, the enable of the window's
 clock gate (``u_interp/in_count[6]`` to ``u_interp/u_window_gate.u_cell/GATE``),
-hold +0.012 ns, and no slew, capacitance or fanout miss. R16b has no full
-sign-off, since one takes longer than the time that was left for this record.
+hold +0.012 ns, and no slew, capacitance or fanout miss. Scan shift passes
+on R16b's final netlist, and the stricter antenna reading passes on its
+GDS with no shape over 220 (8 standing above 200, worst cumulative ratio
+200.5). R16b has no full sign-off, since one takes longer than the time
+that was left for this record.
 
 .. code-block:: text
 
@@ -244,7 +247,7 @@ Before and after
      - not read
      - not routed
      - 0
-     - not read
+     - 0
    * - Detailed route stage with its repair
      - 4 hours 17 minutes
      - stopped after 3 hours 25 minutes
@@ -261,7 +264,8 @@ commit ``f221812`` would run the repair inside the route stage, and that
 has not been run. R16's DRC had not finished, and its goals and record
 were still to run, when this record was written, so R16 has no
 verdict. R16b has only sign-off's parasitics, electrical and slack checks,
-and no DRC, LVS, flat timing, antenna reading, scan or trace run. Why the
+the scan shift and the stricter antenna reading, and no DRC, LVS, flat
+timing or trace run. Why the
 electrical repair stops on nets without a global route (RSZ-0074) in
 every pass, and which of its attempts inserted which buffer, is not
 known. The full route leaves the wires of unchanged nets on their old
