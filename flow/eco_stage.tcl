@@ -13,6 +13,17 @@ set ::env(ECO_FINAL_REPAIR) 1
 set ::env(ECO_FINAL_FULL_ROUTE) 1
 set ::env(ECO_FINAL_PASSES) $::env(ECO_STAGE_PASSES)
 set ::env(ECO_CHECK_FIRST) 1
+
+# A block may edit its routed database first (ECO_PRE_TCL). An edit sets
+# ::routed_edits, and the repair then routes every net again even where
+# timing and the electrical limits are met.
+set ::routed_edits 0
+if {[info exists ::env(ECO_PRE_TCL)]} {
+  source $::env(ECO_PRE_TCL)
+}
+if {$::routed_edits} {
+  unset ::env(ECO_CHECK_FIRST)
+}
 source $::env(PROJECT)/flow/eco.tcl
 
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log

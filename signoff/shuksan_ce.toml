@@ -6,6 +6,13 @@ synth = "build/shuksan_ce/results/1_2_yosys.v"
 odb = "build/shuksan_ce/results/6_final.odb"
 gds = "build/shuksan_ce/results/6_final.gds"
 
+# The kit's extra DRC rules are left out at the top, as sign-off leaves
+# them out of a release of over 10,000 cells. Over the flat top two of
+# their six decks ran on one thread each for over 100 minutes without an
+# end (R16), and the other four found nothing.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 

@@ -140,7 +140,11 @@ export ECO_FINAL_TIMING = 1
 # failing paths (eco.tcl).
 export ECO_SETUP_MOVES = sizeup,swap
 export ECO_REPEATER_SLEW = 0.5
-export ECO_SETUP_MARGIN = 0.2
+# R16b's repair left the window clock gate's enable at +0.38 ns, and its
+# full route put 34 fF more on a 300 um net driven by an sg13g2_nand4_1
+# on that path, which ended at -0.111 ns. The route moves near-critical
+# paths by up to half a nanosecond, so the repair counts them from 0.4 ns.
+export ECO_SETUP_MARGIN = 0.4
 # the slow corner's maximum capacitance, as sign-off reads it (eco.tcl)
 export ECO_SLOW_CAPACITANCE = 1.12
 export ECO_HOLD_MARGIN = 0.05
@@ -158,6 +162,9 @@ export ECO_FINAL_FULL_ROUTE = 1
 # The routed repair adds the antenna diodes before its full route, so the
 # stage's own repair and its two routes are skipped.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# The routed repair's stage moves the channel's TopMetal2 strap off the
+# wide strap beside it, in a database built before the floorplan did so.
+export ECO_PRE_TCL = $(FLOW)/shuksan_ce/channel_strap.tcl
 
 # finishing
 # No metal fill at the top. The stock fill reads the partitions through

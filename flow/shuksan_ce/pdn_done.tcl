@@ -6,5 +6,6 @@ foreach obstruction [[ord::get_db_block] getObstructions] {
   }
 }
 
+source [file join [file dirname [info script]] channel_strap.tcl]
 source [file join [file dirname [info script]] rows.tcl]
 source [file join [file dirname [info script]] table_rows.tcl]
