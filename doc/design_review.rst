@@ -275,6 +275,17 @@ R12), whose record gives the figures.
        checksum.
      - Runs records of R12 and R15, where R15p's databases through the
        global route have R14p's checksums at five threads.
+   * - D10
+     - Sign-off's DRC of R16 marks TM2.bR, 4.56 um between the 6.0 um VSS
+       strap and a 3.0 um VDD strap that the grid generator's channel
+       repair draws in the horizontal channel, where the kit asks 5 um
+       beside a TopMetal2 line over 5 um wide.
+     - medium
+     - The channel strap moves 0.48 um north with its vias and pin, and
+       the TopMetal1 pieces that end in it follow, at the floorplan and,
+       for a database built before that, in the routed repair's stage
+       (``flow/shuksan_ce/channel_strap.tcl``).
+     - Sign-off's DRC of R16d.
 
 Findings on the second outline
 ------------------------------
@@ -347,7 +358,8 @@ the plan and the flow scripts.
      - No fault. The TopMetal2 straps stand at a pitch of 25.2 um, so one
        VDD strap (1,204.74 to 1,210.74 um) and one VSS strap (1,229.94 to
        1,235.94 um) cross the channel, and each TopMetal1 piece there
-       meets its own net's strap.
+       meets its own net's strap. The grid's channel repair also draws a
+       3.0 um VDD strap in the channel, which D10 moves.
      - R12 floorplan, and R12 sign-off LVS and IR drop.
    * - O8
      - The partition's die has 2,248 um2 of room below its goal, so 1% more

@@ -332,7 +332,10 @@ the top's floorplan (``flow/shuksan_ce/power_sources.tcl``).
      - 76.8
      - Metal1 rails, Metal5 over the macros
 
-The top's grid is built in ``flow/shuksan_ce/pdn.tcl`` and the
+The top's ``VDD`` pin has one more TopMetal2 strap, 3.0 um wide, in the
+channel between the south and north partitions, which stops 32.5 um
+short of the west edge and 10.08 um short of the east edge and is not a
+feed point. The top's grid is built in ``flow/shuksan_ce/pdn.tcl`` and the
 partition's in ``flow/ce_antenna/pdn.tcl``. The strap positions of a
 routed build are in the port records.
 

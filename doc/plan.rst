@@ -722,6 +722,14 @@ TopMetal1 straps to the TopMetal2 straps above, and the coefficient tables
 get the same Metal5 grid as the partition's macros. Signals are routed on
 Metal2 to TopMetal1, and TopMetal2 carries only power.
 
+The grid generator's channel repair adds one VDD strap of 3.0 um on
+TopMetal2 in the horizontal channel, from 32.5 um to 2,898.72 um, which
+joins the channel's TopMetal1 pieces. Where it is drawn it stands 4.56 um
+from the VSS strap below it, and the kit's rule TM2.bR asks 5 um beside a
+TopMetal2 line over 5 um wide. It is moved 0.48 um north with its vias,
+and the TopMetal1 pieces that end in it are lengthened to match
+(``flow/shuksan_ce/channel_strap.tcl``, R16).
+
 The top sees the partition through an abstract (``flow/ce_antenna/views.tcl``).
 It blocks Metal1 to Metal5 over the whole partition, where the partition
 routes, and on TopMetal1 only the partition's own supply straps, so the top
