@@ -31,7 +31,7 @@ SLOW_LIBS_shuksan_ce = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow
 	$(BUILD)/ihp/sram/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
 	$(PARTITION_VIEWS)/ce_antenna_slow.lib
 
-.PHONY: setup synth floorplan place cts route final eco abstract floorplan-check early pictures power-sources sky130 signoff own-checks antenna-strict handoff clean-block ci
+.PHONY: setup synth floorplan place cts route final eco drc-patch abstract floorplan-check early pictures power-sources sky130 signoff own-checks antenna-strict handoff clean-block ci
 
 setup: $(BUILD)/ihp/setup.mk
 
@@ -65,6 +65,14 @@ route: cts
 	$(ORFS) route
 
 final: route
+	$(ORFS) finish
+	ln -sf results/6_final.odb $(WORK)/final.odb
+
+# patches on the routed level for the markers of a sign-off DRC report
+# (DRC_MARKERS, a .lyrdb file), and the finish on the patched route
+drc-patch:
+	test -f "$(DRC_MARKERS)" || { echo "DRC_MARKERS names no report"; exit 1; }
+	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/drc_patch.tcl RUN_LOG_NAME_STEM=5_5_patch DRC_MARKERS=$(abspath $(DRC_MARKERS))
 	$(ORFS) finish
 	ln -sf results/6_final.odb $(WORK)/final.odb
 
