@@ -191,10 +191,10 @@ R12), whose record gives the figures.
        estimator's region as well global placement did not converge (R12's
        trials).
      - Placement of R13 at -0.005 ns against R12's -1.306 ns, and the
-       routed timing of R13, R14 and R16. Open: R16 misses by 0.738 ns on
-       15 endpoints, on a path where its routed repair put fanout buffers,
-       and R16b by 0.111 ns at the enable of the window's clock gate, in
-       sign-off's timing alone.
+       routed timing of R13, R14 and R16. The routed repair counts setup
+       from 0.4 ns, since each full route moved near-critical paths by up
+       to half a nanosecond (R16b, R16c). R16c's sign-off meets setup at
+       +0.211 ns.
    * - D4
      - The bus ``near_sym_gold_x1`` to the north partitions reaches
        767.8 fF, since synthesis merged the four partitions' copies of each
@@ -210,11 +210,10 @@ R12), whose record gives the figures.
        sign-off's maximum capacitance and puts repeaters at the drivers of
        nets still over a limit. Its electrical repair holds a fanout
        limit of 12, since OpenROAD counts the diodes that the repair adds
-       as loads, and sign-off does not (R16). Open: R16 keeps 2
-       capacitance pins after its last full route; R16b meets every
-       electrical limit in sign-off's electrical check alone.
-     - Electrical and timing checks of the sign-off of R12, R13, R14 and
-       R16, sign-off's electrical check of R16b, and R13p's sign-off.
+       as loads, and sign-off does not (R16). R16c's sign-off finds no
+       slew, capacitance or fanout miss.
+     - Electrical and timing checks of the sign-off of R12, R13, R14, R16
+       and R16c, sign-off's electrical check of R16b, and R13p's sign-off.
    * - D5
      - The top's TopMetal1 straps stand 10.08 um west of the partitions'
        straps and end 1.64 um below them, and bus wires over a partition
@@ -252,7 +251,9 @@ R12), whose record gives the figures.
      - medium
      - The flat script constrains the ports from the register that the
        top's own timing picks as its reference.
-     - ``tests/flat_timing/flat_timing.tcl`` on R12.
+     - ``tests/flat_timing/flat_timing.tcl`` on R12 and R16c. Open: R16c
+       reads -0.002 ns flat on one path from ``scan_in[11]`` into a
+       partition's scan input in functional mode, which sign-off reads met.
    * - D8
      - The bench cannot tell which ring write met a header's core cycle,
        so a write in exactly that cycle is not checked.
@@ -285,7 +286,7 @@ R12), whose record gives the figures.
        the TopMetal1 pieces that end in it follow, at the floorplan and,
        for a database built before that, in the routed repair's stage
        (``flow/shuksan_ce/channel_strap.tcl``).
-     - Sign-off's DRC of R16d.
+     - Sign-off's DRC of R16c, R16d and R16e, none of which marks TM2.bR.
 
 Findings on the second outline
 ------------------------------

@@ -391,3 +391,32 @@ Routed figures are sign-off's, on its own extraction.
      - full route ended with 0 violations; no slew, capacitance or fanout
        miss
      - 2,908.80 x 1,897.56 um, 1.53:1
+   * - R16c
+     - ``shuksan_ce``
+     - two passes of the routed repair on R16b, setup counted from 0.4 ns,
+       channel strap moved
+     - +0.211
+     - 0.0
+     - +0.005
+     - every route ended with 0 violations; DRC (main decks) and LVS
+       clean; no electrical miss; SIGNOFF PASS
+     - 2,908.80 x 1,897.56 um, 1.53:1
+   * - R16d
+     - ``shuksan_ce``
+     - as R16c with setup counted from 0.2 ns
+     - +0.040
+     - 0.0
+     - +0.006
+     - 2 slew pins at the coefficient tables, 0.699 ns against 0.5952 ns;
+       DRC 3 M2.b and 4 M4.a markers, none after ``make drc-patch``; LVS
+       clean
+     - 2,908.80 x 1,897.56 um, 1.53:1
+   * - R16e
+     - ``shuksan_ce``
+     - one more pass on R16d, read back from disk; sign-off's timing,
+       electrical and DRC checks alone
+     - +0.193
+     - 0.0
+     - +0.007
+     - no electrical miss; DRC (main decks) clean
+     - 2,908.80 x 1,897.56 um, 1.53:1
