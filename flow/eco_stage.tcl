@@ -14,12 +14,14 @@ set ::env(ECO_FINAL_FULL_ROUTE) 1
 set ::env(ECO_FINAL_PASSES) $::env(ECO_STAGE_PASSES)
 set ::env(ECO_CHECK_FIRST) 1
 
-# A block may edit its routed database first (ECO_PRE_TCL). An edit sets
-# ::routed_edits, and the repair then routes every net again even where
-# timing and the electrical limits are met.
+# A block may edit its routed database first (ECO_PRE_TCL, one or more
+# scripts). An edit sets ::routed_edits, and the repair then routes every
+# net again even where timing and the electrical limits are met.
 set ::routed_edits 0
 if {[info exists ::env(ECO_PRE_TCL)]} {
-  source $::env(ECO_PRE_TCL)
+  foreach script $::env(ECO_PRE_TCL) {
+    source $script
+  }
 }
 if {$::routed_edits} {
   unset ::env(ECO_CHECK_FIRST)
