@@ -194,7 +194,7 @@ R12), whose record gives the figures.
        routed timing of R13, R14 and R16. The routed repair counts setup
        from 0.4 ns, since each full route moved near-critical paths by up
        to half a nanosecond (R16b, R16c). R16c's sign-off meets setup at
-       +0.211 ns.
+       +0.211 ns and R16f's at +0.227 ns.
    * - D4
      - The bus ``near_sym_gold_x1`` to the north partitions reaches
        767.8 fF, since synthesis merged the four partitions' copies of each
@@ -210,10 +210,11 @@ R12), whose record gives the figures.
        sign-off's maximum capacitance and puts repeaters at the drivers of
        nets still over a limit. Its electrical repair holds a fanout
        limit of 12, since OpenROAD counts the diodes that the repair adds
-       as loads, and sign-off does not (R16). R16c's sign-off finds no
-       slew, capacitance or fanout miss.
-     - Electrical and timing checks of the sign-off of R12, R13, R14, R16
-       and R16c, sign-off's electrical check of R16b, and R13p's sign-off.
+       as loads, and sign-off does not (R16). The sign-offs of R16c and
+       R16f find no slew, capacitance or fanout miss.
+     - Electrical and timing checks of the sign-off of R12, R13, R14, R16,
+       R16c and R16f, sign-off's electrical check of R16b, and R13p's
+       sign-off.
    * - D5
      - The top's TopMetal1 straps stand 10.08 um west of the partitions'
        straps and end 1.64 um below them, and bus wires over a partition
@@ -251,9 +252,11 @@ R12), whose record gives the figures.
      - medium
      - The flat script constrains the ports from the register that the
        top's own timing picks as its reference.
-     - ``tests/flat_timing/flat_timing.tcl`` on R12 and R16c. Open: R16c
-       reads -0.002 ns flat on one path from ``scan_in[11]`` into a
-       partition's scan input in functional mode, which sign-off reads met.
+     - ``tests/flat_timing/flat_timing.tcl`` on R12, R16c and R16f. R16c
+       read -0.002 ns flat on one path from ``scan_in[11]`` into a
+       partition's scan input in functional mode, which sign-off read met,
+       behind a top buffer too weak for its wire. R16f, with that buffer
+       upsized in the routed repair's stage, passes in every mode.
    * - D8
      - The bench cannot tell which ring write met a header's core cycle,
        so a write in exactly that cycle is not checked.

@@ -420,3 +420,13 @@ Routed figures are sign-off's, on its own extraction.
      - +0.007
      - no electrical miss; DRC (main decks) clean
      - 2,908.80 x 1,897.56 um, 1.53:1
+   * - R16f
+     - ``shuksan_ce``
+     - one more pass on R16c with the driver of a scan input to ``u_ant2``
+       upsized for flat timing
+     - +0.227
+     - 0.0
+     - +0.002
+     - every route ended with 0 violations; DRC (main decks) and LVS
+       clean; no electrical miss; flat timing met; SIGNOFF PASS
+     - 2,908.80 x 1,897.56 um, 1.53:1
