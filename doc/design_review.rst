@@ -277,8 +277,10 @@ R12), whose record gives the figures.
      - The release reference is built from a clean checkout at a pinned
        thread count, and a stage run twice is compared by its database's
        checksum.
-     - Runs records of R12 and R15, where R15p's databases through the
-       global route have R14p's checksums at five threads.
+     - Runs records of R12, R15 and R17, where R15p's databases through the
+       global route have R14p's checksums at five threads, and the release
+       run's partition at eight threads has R15p's checksums through the
+       final database.
    * - D10
      - Sign-off's DRC of R16 marks TM2.bR, 4.56 um between the 6.0 um VSS
        strap and a 3.0 um VDD strap that the grid generator's channel

@@ -430,3 +430,22 @@ Routed figures are sign-off's, on its own extraction.
      - every route ended with 0 violations; DRC (main decks) and LVS
        clean; no electrical miss; flat timing met; SIGNOFF PASS
      - 2,908.80 x 1,897.56 um, 1.53:1
+   * - R17p
+     - ``ce_antenna``
+     - release run from a clean checkout, eight threads; databases
+       identical to R15p's
+     - +0.435
+     - 0.0
+     - +0.059
+     - DRC clean; SIGNOFF PASS
+     - 1,429.44 x 635.04 um, 228,014 um2 of cells
+   * - R17
+     - ``shuksan_ce``
+     - release run from a clean checkout, eight threads; stopped in the
+       route stage's second repair pass
+     - +0.06 before the second pass, in the stage's session
+     -
+     - +0.03 before the second pass, in the stage's session
+     - 8 and 32 violations after the passes' full routes, TopMetal1
+       shorts over ``u_ant0``
+     - 2,908.80 x 1,897.56 um, 1.53:1
