@@ -64,7 +64,21 @@ cts: place
 route: cts
 	$(ORFS) route
 
+# The top's routed repair runs as stages of one pass each on the routed
+# database read back from disk. Run in the route stage's own session, the
+# full routes of R17's two passes ended with 8 and 32 violations, where
+# the nine full routes of R16 to R16f, each from disk, ended with none. The
+# marker keeps a later make from repairing the same route again.
+ROUTED_REPAIR_STAGES = $(if $(filter shuksan_ce,$(BLOCK)),2,0)
+REPAIRED = $(RESULTS)/5_4_repaired
+
 final: route
+	if [ $(ROUTED_REPAIR_STAGES) -gt 0 ] && ! [ $(REPAIRED) -nt $(RESULTS)/5_2_route.odb ]; then \
+		for stage in $$(seq $(ROUTED_REPAIR_STAGES)); do \
+			$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco_stage.tcl RUN_LOG_NAME_STEM=5_4_eco_$$stage ECO_STAGE_PASSES=1 || exit 1; \
+		done; \
+		touch $(REPAIRED); \
+	fi
 	$(ORFS) finish
 	ln -sf results/6_final.odb $(WORK)/final.odb
 
@@ -73,6 +87,7 @@ final: route
 drc-patch:
 	test -f "$(DRC_MARKERS)" || { echo "DRC_MARKERS names no report"; exit 1; }
 	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/drc_patch.tcl RUN_LOG_NAME_STEM=5_5_patch DRC_MARKERS=$(abspath $(DRC_MARKERS))
+	touch $(REPAIRED)
 	$(ORFS) finish
 	ln -sf results/6_final.odb $(WORK)/final.odb
 
@@ -82,6 +97,7 @@ ECO_STAGE_PASSES ?= 1
 eco:
 	test -f $(RESULTS)/5_2_route.odb || { echo "$(BLOCK) is not routed"; exit 1; }
 	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco_stage.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_STAGE_PASSES=$(ECO_STAGE_PASSES)
+	touch $(REPAIRED)
 	$(ORFS) finish
 	ln -sf results/6_final.odb $(WORK)/final.odb
 

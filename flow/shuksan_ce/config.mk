@@ -151,13 +151,13 @@ export ECO_HOLD_MARGIN = 0.05
 # Sign-off holds fanout to 8 without the diodes, and up to four diodes on a
 # net of eight loads are left unsplit (eco.tcl).
 export ECO_FANOUT_LIMIT = 12
-# R14's reroute after its repair took a path from -0.043 ns to -0.174 ns
-# and left 9 slew and 2 capacitance pins, so the repair runs again on a new
-# extraction until the route meets them. Each pass routes every net again
-# on the kept guides, about 35 minutes at eight threads, since R15's
-# reroute of the changed nets alone did not converge. Two passes keep the
-# stage within about two and a half hours.
-export ECO_FINAL_PASSES = 2
+# The route stage ends after its first route. The routed repair then runs
+# in stages of its own on the routed database read back from disk (make
+# final, ROUTED_REPAIR_STAGES), since the full routes of R17's two passes
+# in the route stage's own session ended with 8 and 32 violations. Each
+# pass routes every net again, since R15's reroute of the changed nets
+# alone did not converge.
+export ECO_FINAL_PASSES = 0
 export ECO_FINAL_FULL_ROUTE = 1
 # The routed repair adds the antenna diodes before its full route, so the
 # stage's own repair and its two routes are skipped.
