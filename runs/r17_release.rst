@@ -87,6 +87,11 @@ back from disk ended clean in R16, R16b, R16c and R16f, is not known. The
 in-session check that missed R16d's slew pins is a second difference
 between the two.
 
+Commit ``57285ed`` therefore ends the top's route stage after its first
+route, and ``make final`` runs the routed repair as two stages of one
+pass each on the database read back from disk, as R16 to R16f were made.
+No release run has been made with it.
+
 At these times a release run at eight threads takes over seven hours:
 the partition and its views 68 minutes, the top 31 minutes to its global
 route, its route stage over three hours, the finish about 15 minutes, the
