@@ -292,6 +292,17 @@ R12), whose record gives the figures.
        for a database built before that, in the routed repair's stage
        (``flow/shuksan_ce/channel_strap.tcl``).
      - Sign-off's DRC of R16c, R16d and R16e, none of which marks TM2.bR.
+   * - D11
+     - The release run's route stage ran the top's two repair passes in
+       the session of its first route, and their full routes ended with 8
+       and 32 violations, TopMetal1 shorts over ``u_ant0`` (R17), where
+       every full route from a database read back from disk ended clean.
+     - high
+     - The route stage ends after its first route, and ``make final`` runs
+       the routed repair as two stages of one pass each on the database
+       read back from disk.
+     - Open: no release run has been made with the change. R16 to R16f
+       show the repair from disk.
 
 Findings on the second outline
 ------------------------------
