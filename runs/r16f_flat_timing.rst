@@ -54,6 +54,12 @@ of both levels and the sky130 netlist, identical over 21,888 transfers.
 ``make handoff`` wrote every view of both levels from R16f's build in 137
 seconds, and the port records were written again from it.
 
+``signoff run --release`` on R16f, at four jobs beside the release run,
+is a SIGNOFF PASS with 31 checks passed in 115 minutes, its record check
+finding every figure equal to those that the first run recorded. It left
+the kit's extra DRC rules out, as it does at a release of over 10,000
+cells.
+
 .. code-block:: text
 
    PASS  drc          3 of 3 items passed, 1559 s
@@ -64,6 +70,7 @@ seconds, and the port records were written again from it.
          note: not checked, for want of ANTENNAGATEAREA in the LEF: the inputs of ce_antenna
    figures: ... power_mw=95.354 period_ns=7.142 setup_slack_ns=0.22692 hold_slack_ns=0.002348
    SIGNOFF PASS shuksan_ce: 30 passed; not applicable: frozen, rebuilt, faults, record
+   --release: SIGNOFF PASS shuksan_ce: 31 passed; not applicable: frozen, rebuilt, faults
 
    mode     corner clocks        setup     hold into_setup into_hold out_setup out_hold unannotated  result
    func     slow   propagated    0.227    0.158      0.265     0.652     1.922    0.298           0  pass
