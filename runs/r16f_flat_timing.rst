@@ -60,6 +60,19 @@ finding every figure equal to those that the first run recorded. It left
 the kit's extra DRC rules out, as it does at a release of over 10,000
 cells.
 
+Sign-off's DRC alone with the kit's extra rules, run as ``signoff run
+--only drc`` on an uncommitted copy of the top's configuration that sets
+``decks.extra_rules = true``, passed on R16f in 147 minutes at five jobs.
+Four of the six extra decks ended within an hour, one after 89 minutes
+and the last after 138 minutes, where R16's run had been stopped with two
+of them still running after 100 minutes. None of the six marked
+anything.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 8834 s
+   extra0.lyrdb 0 items ... extra5.lyrdb 0 items
+
 .. code-block:: text
 
    PASS  drc          3 of 3 items passed, 1559 s
@@ -120,6 +133,6 @@ What failed or went unchecked
 
 Hold at the fast corner has 2 ps to spare, so a repair pass or a route
 that moves it is likely to open a hold miss. The other scan inputs' drivers
-were left as they were, since they meet. The kit's extra DRC rules were
-not run. R16f, like R16c, is a layout made stage by stage on R16's
+were left as they were, since they meet. The kit's extra DRC rules ran in
+sign-off's DRC alone, not in a full sign-off. R16f, like R16c, is a layout made stage by stage on R16's
 database, and not the product of one ``make signoff``.

@@ -7,9 +7,9 @@ odb = "build/shuksan_ce/results/6_final.odb"
 gds = "build/shuksan_ce/results/6_final.gds"
 
 # The kit's extra DRC rules are left out at the top, as sign-off leaves
-# them out of a release of over 10,000 cells. Over the flat top two of
-# their six decks ran on one thread each for over 100 minutes without an
-# end (R16), and the other four found nothing.
+# them out of a release of over 10,000 cells. Over the flat top the
+# slowest of their six decks runs on one thread for 138 minutes (R16f, where
+# a DRC run of their own found nothing).
 [decks]
 extra_rules = false
 
