@@ -22,6 +22,9 @@ reach the partition. Its sign-off passed every check in 68 minutes with
 R15p's figures, and its record check found every figure equal to those in
 ``runs/signoff.csv``.
 
+``signoff run --release`` on R17p, run after the release run was stopped,
+is a SIGNOFF PASS as well, with 30 checks passed in 67 minutes.
+
 .. code-block:: text
 
    6_final.odb   R15p cea19630   R17p cea19630   (md5, first 8 digits)
