@@ -31,7 +31,7 @@ SLOW_LIBS_shuksan_ce = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow
 	$(BUILD)/ihp/sram/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
 	$(PARTITION_VIEWS)/ce_antenna_slow.lib
 
-.PHONY: setup synth floorplan place cts route final eco drc-patch abstract floorplan-check early pictures power-sources sky130 signoff own-checks antenna-strict handoff clean-block ci
+.PHONY: setup synth floorplan place cts route final eco drc-patch abstract floorplan-check early pictures power-sources sky130 signoff own-checks layout-checks timing-checks antenna-strict handoff clean-block ci
 
 setup: $(BUILD)/ihp/setup.mk
 
@@ -170,33 +170,51 @@ $(SKY130)/reports/summary.txt: $(SKY130_RTL_FILES) $(wildcard $(PROJECT)/flow/sk
 	cd $(PROJECT) && SKY130_BUILD=$(SKY130) sta -no_init -exit flow/sky130/sta.tcl > $(SKY130)/sta.log 2>&1
 
 # every level from the RTL to GDS, then sign-off and the project's own
-# scripts. The sign-off verdicts are read from their reports, since an open
-# run exits 0. The partition's sign-off, about 80 minutes, runs beside the
-# top's build on PARTITION_SIGNOFF_CORES, so that the whole run fits in
-# about six hours.
-PARTITION_SIGNOFF_CORES ?= 6
+# scripts, at the pinned count of RELEASE_CORES threads. The partition's
+# sign-off runs beside the top's build, and the top's beside the sky130
+# reference and the own checks that read only the routed levels. The
+# verdicts are read from the logs, since an open run exits 0. Every step
+# runs to its end, and the target fails at the end if any step failed.
+RELEASE_CORES ?= 12
+PARTITION_SIGNOFF_CORES ?= 3
+RELEASE = $(MAKE) --no-print-directory NUM_CORES=$(RELEASE_CORES)
 signoff:
-	$(MAKE) --no-print-directory final BLOCK=ce_antenna
-	$(MAKE) --no-print-directory abstract
+	$(RELEASE) final BLOCK=ce_antenna
+	$(RELEASE) abstract
+	status=0; \
 	signoff run signoff/ce_antenna.toml -j $(PARTITION_SIGNOFF_CORES) > $(BUILD)/signoff-ce_antenna.log 2>&1 & partition=$$!; \
-	$(MAKE) --no-print-directory final BLOCK=shuksan_ce; top=$$?; \
-	wait $$partition; cat $(BUILD)/signoff-ce_antenna.log; test $$top = 0
-	signoff run signoff/shuksan_ce.toml -j $(NUM_CORES)
-	$(MAKE) --no-print-directory sky130
-	$(MAKE) --no-print-directory own-checks
+	$(RELEASE) final BLOCK=shuksan_ce || status=1; \
+	wait $$partition; \
+	if [ $$status = 0 ]; then \
+		signoff run signoff/shuksan_ce.toml -j $(RELEASE_CORES) > $(BUILD)/signoff-shuksan_ce.log 2>&1 & top=$$!; \
+		{ $(RELEASE) sky130 && $(RELEASE) layout-checks; } || status=1; \
+		wait $$top; \
+		$(RELEASE) timing-checks || status=1; \
+	fi; \
+	for level in ce_antenna shuksan_ce; do \
+		test -f $(BUILD)/signoff-$$level.log && cat $(BUILD)/signoff-$$level.log; \
+		grep -q "^SIGNOFF PASS $$level" $(BUILD)/signoff-$$level.log 2>/dev/null || { echo "signoff: $$level did not pass"; status=1; }; \
+	done; \
+	exit $$status
 
-own-checks:
+# The own checks. Flat timing and the clock check read sign-off's
+# extracted parasitics of both levels where they exist.
+own-checks: layout-checks timing-checks
+
+layout-checks:
 	tests/xcheck/run.sh
 	tests/probes/run.sh
 	$(MAKE) --no-print-directory floorplan-check
 	python3 tests/scan/scan_shift.py ce_antenna
 	python3 tests/scan/scan_shift.py shuksan_ce
 	python3 tests/traces/compare_traces.py
-	sta -no_init -exit tests/flat_timing/flat_timing.tcl
-	$(OPENROAD) tests/clocks/clocks.tcl
 	$(OPENROAD) tests/utilization/utilization.tcl
 	ODB=$(BUILD)/ce_antenna/results/6_final.odb $(OPENROAD) tests/antenna/port_diodes.tcl
 	$(MAKE) --no-print-directory antenna-strict
+
+timing-checks:
+	sta -no_init -exit tests/flat_timing/flat_timing.tcl
+	$(OPENROAD) tests/clocks/clocks.tcl
 
 # the kit's antenna deck, crediting a diode only on its own net, on each
 # level's GDS
