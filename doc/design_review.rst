@@ -256,7 +256,10 @@ R12), whose record gives the figures.
        read -0.002 ns flat on one path from ``scan_in[11]`` into a
        partition's scan input in functional mode, which sign-off read met,
        behind a top buffer too weak for its wire. R16f, with that buffer
-       upsized in the routed repair's stage, passes in every mode.
+       upsized in the routed repair's stage, passes in every mode. The
+       routed repair's stage now gives every partition scan input an
+       ``sg13g2_buf_8`` driver (``flow/shuksan_ce/scan_in_drivers.tcl``),
+       which on R16c's database picks that buffer and seven more.
    * - D8
      - The bench cannot tell which ring write met a header's core cycle,
        so a write in exactly that cycle is not checked.
