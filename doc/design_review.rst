@@ -304,8 +304,25 @@ R12), whose record gives the figures.
      - The route stage ends after its first route, and ``make final`` runs
        the routed repair as two stages of one pass each on the database
        read back from disk.
-     - Open: no release run has been made with the change. R16 to R16f
-       show the repair from disk.
+     - R18, the release run with the change, whose two stages' full
+       routes and reroutes all ended with no violation, as R16 to R16f
+       did.
+   * - D12
+     - The last routed repair stage of R18 ends with a full route and 34
+       diodes after its last check. Its electrical repair had stopped
+       after 20 restarts on nets whose global route misses a pin
+       (RSZ-0074), and its fallback puts repeaters only on pins over a
+       limit in the flow's own extraction, which reads slew about a tenth
+       lower than sign-off's. Sign-off found two SRAM data inputs at
+       0.697 ns against 0.595 ns on a net driven by an sg13g2_buf_1.
+     - high
+     - The driver becomes an sg13g2_buf_8 in one scripted stage of the
+       routed repair on R18's database (R18a, ``make eco`` with
+       ``flow/resize_cells.tcl``). The flow's cause is not mended: the
+       stage neither checks its final route nor repairs with margin once
+       the electrical repair has stopped.
+     - Sign-off of R18a. Open for the flow: a release run still needs the
+       scripted stage.
 
 Findings on the second outline
 ------------------------------

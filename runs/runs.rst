@@ -449,3 +449,23 @@ Routed figures are sign-off's, on its own extraction.
      - 8 and 32 violations after the passes' full routes, TopMetal1
        shorts over ``u_ant0``
      - 2,908.80 x 1,897.56 um, 1.53:1
+   * - R18p
+     - ``ce_antenna``
+     - release run from a clean checkout, twelve threads; DEF, netlist
+       and GDS records identical to R17p's
+     - +0.435
+     - 0.0
+     - +0.059
+     - DRC clean; SIGNOFF PASS
+     - 1,429.44 x 635.04 um, 228,014 um2 of cells
+   * - R18
+     - ``shuksan_ce``
+     - release run from a clean checkout, twelve threads; routed repair
+       as two stages from disk
+     - +0.078
+     - 0.0
+     - +0.005
+     - every route ended with 0 violations; DRC (main decks) and LVS
+       clean; 2 SRAM data pins over the slew limit (0.697 ns against
+       0.595 ns); flat timing met; SIGNOFF FAIL
+     - 2,908.80 x 1,897.56 um, 1.53:1
