@@ -108,3 +108,36 @@ R16f met by 0.265 ns flat, now have 0.897 ns of setup slack.
 
 ``make signoff`` ended with status 2 after 4 hours 18 minutes, since the
 top's sign-off failed.
+
+R18a Scripted stage on the release build
+----------------------------------------
+
+R18a is one ``make eco`` on a copy of R18's build at eight threads, in a
+clone of commit ``2000ba2``, whose flow is that of ``2aeff1c``. It added
+``flow/resize_cells.tcl`` to the stage's scripts with ``ECO_RESIZE`` naming
+``wire21615`` and sg13g2_buf_8. The stage then read +0.08 ns of setup and
++0.04 ns of hold on its own extraction, sized 12 cells, swapped 11 pins,
+put 2 hold buffers in, and its electrical repair stopped again on
+RSZ-0074 with no net left over a limit. Its full route of 59,057 nets
+ended with no violation, and so did the reroute after 22 diodes. The
+stage took 48 minutes beside R18's own checks.
+
+The stage's finish then rebuilt the top from synthesis, since the files
+of the fresh clone were newer than the copied results. It was stopped in
+the global route, the earlier stages' results and logs were put back from
+R18, whose inputs are the same, the clone's files were dated back, and
+the finish was run alone (fill, reports and GDS, 4 minutes). The first
+sign-off was started with ``--release --record``, which sign-off refuses,
+so the sign-off below ran with ``--record`` alone.
+
+.. code-block:: text
+
+   [INFO FLW-0862] wire21615: sg13g2_buf_1 to sg13g2_buf_8
+   [INFO FLW-0824] final repair, pass 1
+   worst slack max 0.08
+   worst slack min 0.04
+   [INFO FLW-0825] 18 cells added or resized
+   [INFO FLW-0831] 59057 nets routed again
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0846] 22 antenna diodes added
+   [INFO DRT-0199]   Number of violations = 0.
