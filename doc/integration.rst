@@ -23,12 +23,13 @@ build are given in the shuksan_ce port record, and those of the partition
 in the ce_antenna port record. Both records are regenerated from each
 routed database by ``flow/port_record.tcl`` (``make port-record``), and
 ``make handoff`` writes them again beside the views. The records in the
-repository are those of R16f and of R15p, the partition inside it.
+repository are those of R18a and of R18p, the partition inside it,
+whose layout is R15p's.
 
-.. figure:: ../runs/r16f_shuksan_ce_routed.png
-   :alt: routed top level of R16f
+.. figure:: ../runs/r18a_shuksan_ce_routed.png
+   :alt: routed top level of R18a
 
-   The routed top level of R16f, with the strip along the south edge and
+   The routed top level of R18a, with the strip along the south edge and
    the two coefficient tables at its east end.
 
 Clocks
@@ -48,7 +49,7 @@ mode. The constraints define no other clock. The gated clocks behind the
      - Drives
      - Enters
      - Layer
-     - R16f position (um)
+     - R18a position (um)
    * - ``core_clk``
      - 7.142 ns (140 MHz)
      - 40 ns (25 MHz)
@@ -280,10 +281,10 @@ both levels list the scan ports as inserted by the layout stage, with
      - ``ring_clk``
      - the top's ring-side registers
 
-A chain holds at most 1,000 flops. In R16f each partition chain holds 305
+A chain holds at most 1,000 flops. In R18a each partition chain holds 305
 flops, and the longest chain at the top's ports 857. The scan shift
 simulation (``tests/scan/scan_shift.py``) passed through every chain of the
-final netlists of both levels in R15p, R16c and R16f.
+final netlists of both levels in R15p, R16c, R16f, R18 and R18a.
 
 ``test_mode`` and ``scan_en`` are static inputs on the west edge, and the
 scan ports ``scan_in[23:0]`` and ``scan_out[23:0]`` follow them northwards
@@ -356,11 +357,11 @@ is not part of this budget.
    * - Static IR drop, worst rail
      - 0.13%
      - 0.28%
-     - R15p, R16f
+     - R15p, R18a
    * - Power in the sustained workload, sign-off's typical corner
      - 14.99 mW each
      - 95.35 mW in all
-     - R15p, R16f
+     - R18p, R18a
 
 The release build's figures are in its run record and in the runs table
 (Runs).

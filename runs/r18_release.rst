@@ -141,3 +141,58 @@ so the sign-off below ran with ``--record`` alone.
    [INFO DRT-0199]   Number of violations = 0.
    [INFO FLW-0846] 22 antenna diodes added
    [INFO DRT-0199]   Number of violations = 0.
+
+R18a's sign-off, at fourteen jobs with ``--record``, is a SIGNOFF PASS
+with 30 checks passed in 35 minutes, and its figures are now those of
+``runs/signoff.csv``. ``--release`` was not run on R18a. Every own check
+passes on it: the layout checks (stricter antenna reading at the top with
+no shape over 220 and 18 standing, worst 201.2) and flat timing and the
+clock check on its sign-off's parasitics. Hold at the fast corner has
+5 ps to spare at the top.
+
+.. code-block:: text
+
+   PASS  electrical   28 of 28 items passed, 395 s
+   figures: ... power_mw=95.347 period_ns=7.142 setup_slack_ns=0.29293 hold_slack_ns=0.004974 ...
+   SIGNOFF PASS shuksan_ce: 30 passed; not applicable: frozen, rebuilt, faults, record
+   func     slow   propagated    0.293    0.168      0.857     0.658     1.858    0.283           0  pass
+   func     fast   propagated    2.251    0.005      3.202     0.248     3.364    0.074           0  pass
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R16f
+     - R18
+     - R18a
+   * - Setup (ns)
+     - +0.227
+     - +0.078
+     - +0.293
+   * - Hold (ns)
+     - +0.002
+     - +0.005
+     - +0.005
+   * - Pins over the slew limit
+     - 0
+     - 2
+     - 0
+   * - Flat setup into a partition (ns)
+     - +0.265
+     - +0.897
+     - +0.857
+   * - Sign-off
+     - PASS
+     - FAIL
+     - PASS
+
+What failed or went unchecked
+-----------------------------
+
+``make signoff`` alone does not sign off the top: R18 needed R18a's
+scripted stage, and the flow's cause, a last stage that neither checks
+its final route nor repairs with margin once its electrical repair has
+stopped, is not mended. ``signoff run --release`` was not run on R18a or
+R18p, though it passed on R17p, whose layout R18p shares. The lock check
+did not apply in R18's runs, since the clone held no lock, and passes
+there alone. No local CI ran on this commit.

@@ -469,3 +469,13 @@ Routed figures are sign-off's, on its own extraction.
        clean; 2 SRAM data pins over the slew limit (0.697 ns against
        0.595 ns); flat timing met; SIGNOFF FAIL
      - 2,908.80 x 1,897.56 um, 1.53:1
+   * - R18a
+     - ``shuksan_ce``
+     - one scripted routed-repair stage on R18's database with the
+       driver of the slow SRAM data net upsized
+     - +0.293
+     - 0.0
+     - +0.005
+     - every route ended with 0 violations; DRC (main decks) and LVS
+       clean; no electrical miss; flat timing met; SIGNOFF PASS
+     - 2,908.80 x 1,897.56 um, 1.53:1
