@@ -107,8 +107,8 @@ and ``ring_rst_n`` on the west edge just above ``ring_clk``.
        their contents. ``est_valid`` is low from the first cycle of the
        reset, and tones are ignored until the synchronized release. The
        ring node goes on forwarding packets for other nodes and answers
-       each request to this node with an error response, from the reset
-       until eight ``ring_clk`` cycles after its release.
+       requests to this node as the Shuksan-CE interface, section Resets,
+       gives.
    * - ``ring_rst_n`` alone
      - The ring node is cleared and ``ring_out_valid`` is low. The core
        side abandons a register access that it has not yet performed, so
@@ -238,17 +238,10 @@ request's source node.
 
 The ring carries one request at a time. The SoC's ring master must send no
 packet, to any node, until the response to its previous request has come
-back. Under this rule nothing passes through the node while it answers. If
-the rule is broken, flits that arrive while the node sends a response are
-dropped and the response is still sent whole, and a request for this node
-that arrives while an earlier one is open is dropped without a response.
-
-An error response leaves 3 ring cycles after the last flit of the request,
-and a register access is answered after 7 to 10 ring cycles, depending on
-the phase of the two clocks. A write to ``CRB_OFFSET`` takes about 16 core
-cycles more, and an access to a coefficient table waits while the
-interpolator loads coefficients from it. The packet formats and the
-registers are in the Shuksan-CE interface, sections Ring and Registers.
+back. Under this rule nothing passes through the node while it answers.
+What a master that breaks the rule can lose, the response times and the
+packet formats are given in the Shuksan-CE interface, section Ring, and the
+registers in section Registers.
 
 Test mode and scan
 ------------------

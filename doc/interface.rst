@@ -146,7 +146,10 @@ high. It accepts the symbol only if, in that cycle, every partition has freed
 both ingest buffers of the previous accepted symbol and at most one accepted
 symbol holds a symbol context (section Buffer release). Otherwise the symbol
 is dropped whole, its tones are ignored, and the sticky flag ``overrun`` is
-set. Spacing violations and ``est_ready`` stalls show in this way.
+set. Spacing violations and ``est_ready`` stalls show in this way, or as
+the discard of an ingest that is still open. A ``tone_start`` less than nine
+cycles after the previous one replaces that header before its decision, and
+the replaced header is neither counted nor flagged.
 
 An accepted symbol's ingest stays open until every antenna has received its
 456 tones. It is then committed, and the partitions start transforming. The
@@ -169,14 +172,18 @@ with no estimate of it leaving the block, in each of these cases:
      - ``discard``
 
 Tones that arrive while no ingest is open on their antenna, including a
-457th tone and the later tones of a discarded symbol, are ignored and set the
-sticky flag ``stray``. The tones of a dropped symbol are ignored silently.
-A last tone exactly 5,000 cycles after the first is kept. A tone in the
-same cycle as a ``tone_start`` belongs to the new symbol. So if the last
-expected tone of an open symbol comes with the next ``tone_start``, the open
-symbol is discarded for its missing tone, and the new one, if accepted, is
-discarded for its lead. Tones are ignored while ``core_rst_n`` is asserted
-or its synchronized release is pending.
+457th tone and the later tones of a discarded symbol, are ignored and set
+the sticky flag ``stray``. A symbol is discarded for its lead in the cycle
+after its decision if an early tone (one less than 16 cycles after
+``tone_start``) came at or before the decision, and otherwise in the cycle
+of its first early tone. Only its tones after that cycle set ``stray``. The
+tones of a dropped symbol are ignored silently. A last tone exactly 5,000
+cycles after the first is kept. A tone in the same cycle as a ``tone_start``
+belongs to the new symbol. So if the last expected tone of an open symbol
+comes with the next ``tone_start``, the open symbol is discarded for its
+missing tone, and the new one, if accepted, is discarded for its lead. Tones
+are ignored while ``core_rst_n`` is asserted or its synchronized release is
+pending.
 
 Estimate output
 ---------------
@@ -331,24 +338,26 @@ this node is dropped.
 
 The ring carries one request at a time. The master sends no packet, to any
 node, until the response to its previous request has come back. Under this
-rule nothing passes through the node while it answers. If flits arrive while
-the node is sending a response, they are dropped, and the response is sent
-whole.
+rule nothing passes through the node while it answers. A master that breaks
+this rule can lose the response and the packets that pass the node while a
+request is open.
 
 A request is decided in the idle cycle that ends its packet. An error
-response leaves 3 ring cycles after the last flit of the request, and a
-register access is answered after 7 to 10 ring cycles, depending on the
-phase of the two clocks. A write to ``CRB_OFFSET`` takes about 16 core cycles
-more, and a table access waits while the interpolator loads coefficients. A
-request for this node that arrives while an earlier one is still open is
-dropped without a response, and packets for other nodes are forwarded as
-usual meanwhile.
+response that the ring side decides, for a request of the wrong length or
+one in a core reset's error window (section Resets), leaves 3 ring cycles
+after the last flit of the request. Every other request, also one that the
+register file refuses, is answered after 7 to 10 ring cycles, depending on
+the phase of the two clocks, unless a core reset aborts it. A write to
+``CRB_OFFSET`` takes about 16 core cycles more, and a table access waits
+while the interpolator loads coefficients. A request for this node that
+arrives while an earlier one is still open is dropped without a response.
 
 Registers
 ---------
 
 Registers are 32 bits wide and live in the core domain. Unused bits read as
-zero and ignore writes. An access to an unmapped address gets an error
+zero and ignore writes. A write to a read-only register gets a normal
+response and changes nothing. An access to an unmapped address gets an error
 response and changes nothing.
 
 .. list-table::
@@ -407,7 +416,8 @@ response and changes nothing.
      - 0
      - [0] select for the next symbol (RO), [1] swap pending (RO), [2]
        table 0 in use (RO), [3] table 1 in use (RO). Writing 1 to [8]
-       requests a swap. The in-use bits are described below.
+       requests a swap, and [8] reads as 0. The in-use bits are described
+       below.
    * - 0x0009
      - ``STATUS``
      - W1C
@@ -458,10 +468,11 @@ Register writes take effect from the next ``tone_start``, because each
 symbol uses the context latched at its header. The context is latched in
 the core cycle after ``tone_start``, so a write performed in the cycle in
 which ``tone_start`` is high gives that symbol the new value. The plan
-leaves this case free. A swap request
-toggles the select for the next symbol and sets swap pending, which clears
-when a ``tone_start`` latches the new select. Two swap requests before the
-next ``tone_start`` cancel each other.
+leaves this case free. A swap request toggles the select for the next
+symbol. Swap pending reads 1 while the select for the next symbol differs
+from the one latched at the last ``tone_start`` (0 before the first
+``tone_start`` after a reset), so two swap requests before a ``tone_start``
+leave it at 0.
 
 The core cycle in which a write is performed is not given at the ports. It
 follows the ``ring_clk`` edge that samples the idle cycle ending the request,
@@ -473,12 +484,11 @@ write's response has left gives its symbol the new value. In between, each
 symbol takes the old or the new value whole, and once a symbol has taken the
 new value every later symbol does.
 
-Every ``tone_start`` latches the registers and the select and clears swap
-pending, whether its symbol is then accepted or dropped, and also when it
-discards an open ingest. A dropped symbol uses nothing that it latched. The
-select for the next symbol does not change at a header, so the next
-accepted symbol uses the select that the dropped symbol latched, and swap
-pending reads 0 from the dropped header on.
+Every ``tone_start`` latches the registers and the select, whether its
+symbol is then accepted or dropped, and also when it discards an open
+ingest. A dropped symbol uses nothing that it latched. The select for the
+next symbol does not change at a header, so the next accepted symbol uses
+the select that the dropped symbol latched.
 
 Resets
 ------
@@ -497,11 +507,18 @@ one ``ring_clk`` cycle before being asserted again.
    * - ``core_rst_n`` alone
      - Clears all core logic: symbol contexts, ingest, transforms, streams,
        the interpolator, registers and flags. Symbols in flight are lost.
-       The tables keep their contents. ``est_valid`` is low from the first
-       cycle of the reset. The ring side goes on forwarding packets for
-       other nodes and answers every request to this node with an error
-       response, from the reset until eight ``ring_clk`` cycles after its
-       release.
+       The tables keep their contents. A table write that the reset
+       interrupts leaves its word either old or new, whole. ``est_valid``
+       is low from the first cycle of the reset. The ring side goes on
+       forwarding packets for other nodes. It answers with an error
+       response (section Ring) every request that it decides in the error
+       window, from the third ``ring_clk`` edge after the assertion to the
+       eighth after the release. Each boundary moves one edge later when
+       the reset changes within the setup time of a ``ring_clk`` edge. A request decided earlier and not yet answered
+       gets an error response no later than its normal response would have
+       come, or its normal response, which it can get only if the core
+       side answered it before the assertion. A write may have been
+       performed either way.
    * - ``ring_rst_n`` alone
      - Clears the ring node. ``ring_out_valid`` is low. The core side
        abandons a register access that it has not yet performed. An access
