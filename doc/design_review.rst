@@ -323,6 +323,36 @@ R12), whose record gives the figures.
        the electrical repair has stopped.
      - Sign-off of R18a. Open for the flow: a release run still needs the
        scripted stage.
+   * - D13
+     - A ``tone_start`` 1 to 4 cycles after the last tone of an accepted
+       symbol discards that symbol, although all its tones are in, since
+       the top decides the commit from the partitions' ingest status,
+       which arrives about five cycles after the last tone at the pins.
+       The next symbol is then accepted in its place.
+     - high
+     - A header that finds every antenna's tones complete at the pins
+       leaves the ingest's commit pending, and the partitions' status
+       commits it later without touching the new header's state
+       (``ce_sched_ingest``). An assertion holds that the commit comes
+       before the new header's decision.
+     - Bench run ``broken``, a header 1 to 5 cycles after the last tone.
+   * - D14
+     - A core reset asserted within the setup time of the edge at which a
+       coefficient table is written clears the registers that drive the
+       table's enable, write enable, address and upper data pins at that
+       moment, so the word can be written in part or with its upper half
+       zero, against the interface's promise that the tables keep their
+       contents. A zero-delay simulation and the maximum-delay bound on the
+       reset paths cannot show it.
+     - high
+     - Those registers are cleared synchronously from
+       ``u_table_reset_sync``, a ``ce_sync`` of ``core_rst_n`` whose
+       assertion is synchronized as well, so the table pins change only at
+       ``core_clk`` edges.
+     - ``make table-resets`` (``tests/tables/reset_fanin.tcl``), which
+       fails where the fan-in of a table pin reaches a register with an
+       asynchronous reset, in CI after placement and in the own checks on
+       the routed top.
 
 Findings on the second outline
 ------------------------------

@@ -405,8 +405,8 @@ Interpolator
 ``ce_interp`` takes the 228 estimates X(m) of one stream and gives, for
 each m, the subcarriers 2m and 2m + 1. On comb 0 subcarrier 2m is the tone's
 own (smoothing) and 2m + 1 is its neighbour (interpolation). On comb 1 it is
-the other way round. TAPS real coefficients are applied. X(m) outside 0 to
-227 is zero.
+the other way round. TAPS real coefficients are applied, and TAPS is 4.
+X(m) outside 0 to 227 is zero.
 
 For comb 0 with h0 = TAPS / 2 - 1:
 
@@ -427,7 +427,9 @@ Each table holds 256 words of 64 bits, with coefficient 4w + i in bits 16 i
 + 15 to 16 i of word w. Class c uses words 32 c to 32 c + 31. Set (phase,
 pos), with phase 0 for the tone's own subcarrier and 1 for its neighbour,
 starts at word 32 c + 2 (8 phase + pos) and holds coefficients j = 0 to
-TAPS - 1 there. Words 128 to 255 are not used.
+TAPS - 1 there. With TAPS at 4, coefficient j of a set is in bits 16 j + 15
+to 16 j of the set's first word, and its second word is not used. Words 128
+to 255 are not used.
 
 After the class decision of a symbol, and once the interpolator has finished
 the previous symbol's last estimate, all 2 TAPS sets of the class are read
@@ -857,9 +859,18 @@ copy.
      - ``ring_clk``
      - ``core_rst_n``
      - the ring node's view of the core reset, which opens its error window
+   * - ``u_table_reset_sync``
+     - ``core_clk``
+     - ``core_rst_n``
+     - the registers that drive the coefficient tables' pins, cleared
+       synchronously
 
 The register handshake and the ring reset cross between the clocks through
-two-flop ``ce_sync`` synchronizers, which have no bypass.
+two-flop ``ce_sync`` synchronizers, which have no bypass. The table reset is
+such a ``ce_sync`` as well, so its assertion is synchronized too. The tables'
+pins therefore change only at ``core_clk`` edges when a core reset is
+asserted, and a table write that the reset interrupts is performed whole or
+not at all.
 
 Scan
 ~~~~

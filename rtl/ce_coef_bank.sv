@@ -3,6 +3,7 @@ module ce_coef_bank
 (
   input  logic        core_clk,
   input  logic        rst_n,
+  input  logic        table_rst_n,
 
   input  logic        load_start,
   input  logic        load_table,
@@ -48,8 +49,11 @@ module ce_coef_bank
   assign load_offset = {load_phase, load_position, load_word};
   assign load_last = load_phase & (load_position == 3'(TAPS - 1)) & (load_word == 1'(SET_WORDS - 1));
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The registers that drive the tables' pins take the table reset, whose
+  // assertion is synchronized too, so that a core reset changes those pins
+  // only at a clock edge and cannot break a table write.
+  always_ff @(posedge core_clk) begin
+    if (!table_rst_n) begin
       load_active <= 1'b0;
       load_bank <= 1'b0;
       load_class_held <= '0;
@@ -101,8 +105,8 @@ module ce_coef_bank
   // ring access, which waits while the load uses its table
   assign ring_start = table_request & !(|ring_pipe) & !(load_active & (load_bank == table_number));
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge core_clk) begin
+    if (!table_rst_n) begin
       ring_pipe <= '0;
       ring_bank_pipe <= '0;
     end else begin

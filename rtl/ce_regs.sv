@@ -1,6 +1,7 @@
 module ce_regs (
   input  logic        core_clk,
   input  logic        rst_n,
+  input  logic        table_rst_n,
 
   input  logic        reg_request,
   input  logic        reg_write,
@@ -116,20 +117,26 @@ module ce_regs (
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_done <= 1'b0;
-      table_wait <= 1'b0;
       jump_wait <= 1'b0;
     end else begin
       reg_done <= (reg_request && !table_start && !write_crb_offset) || (table_wait && table_ack) || (jump_wait && jump_done);
-      if (table_start) begin
-        table_wait <= 1'b1;
-      end else if (table_ack) begin
-        table_wait <= 1'b0;
-      end
       if (write_crb_offset) begin
         jump_wait <= 1'b1;
       end else if (jump_done) begin
         jump_wait <= 1'b0;
       end
+    end
+  end
+
+  // table access, cleared by the table reset like the registers of the
+  // coefficient bank that drive the tables' pins
+  always_ff @(posedge core_clk) begin
+    if (!table_rst_n) begin
+      table_wait <= 1'b0;
+    end else if (table_start) begin
+      table_wait <= 1'b1;
+    end else if (table_ack) begin
+      table_wait <= 1'b0;
     end
   end
 
@@ -165,7 +172,6 @@ module ce_regs (
       threshold0 <= '0;
       threshold1 <= '0;
       threshold2 <= '0;
-      table_high <= '0;
     end else begin
       if (write_dmrs_id) begin
         n_id <= reg_write_data[15:0];
@@ -190,11 +196,17 @@ module ce_regs (
       if (write_threshold2) begin
         threshold2 <= reg_write_data[15:0];
       end
-      if (write_table_high) begin
-        table_high <= reg_write_data;
-      end else if (table_wait && table_ack && !reg_write) begin
-        table_high <= table_read_data[63:32];
-      end
+    end
+  end
+
+  // upper half of a table word, which drives the tables' data pins
+  always_ff @(posedge core_clk) begin
+    if (!table_rst_n) begin
+      table_high <= '0;
+    end else if (write_table_high) begin
+      table_high <= reg_write_data;
+    end else if (table_wait && table_ack && !reg_write) begin
+      table_high <= table_read_data[63:32];
     end
   end
 

@@ -34,6 +34,7 @@ module ce_sched_ingest
   logic [3:0][8:0]     tone_count;
   logic [3:0]          tone_complete;
   logic [3:0]          done_seen;
+  logic                commit_pending;
   logic                span_active;
   logic [12:0]         span_count;
   logic                released;
@@ -46,6 +47,8 @@ module ce_sched_ingest
   logic [3:0]          counting;
   logic [3:0]          stray_tone;
   logic                open;
+  logic                ingest_complete;
+  logic                header_complete;
 
   // pin-stage view of the tone contract
   assign lead_window = tone_start_pin | lead_active;
@@ -67,9 +70,17 @@ module ce_sched_ingest
   // end of an open ingest
   assign lead_hit = lead_pending | ((|tone_seen) & lead_window);
   assign span_expired = span_active & (span_count == 13'(SPAN_CYCLES + 1)) & !(&tone_complete);
-  assign commit = open & (&done_seen);
-  assign discard = open & !commit & (tone_start_pin | lead_hit | span_expired);
+  assign commit = (open | commit_pending) & (&done_seen);
+  assign discard = open & !commit & ((tone_start_pin & !(&tone_complete)) | (!tone_start_pin & (lead_hit | span_expired)));
   assign discard_lead = discard & !tone_start_pin & lead_hit;
+
+  // The partitions' stat_ingest_done reaches here about five cycles after
+  // the last tone at the pins. A header in those cycles leaves the complete
+  // ingest pending, and its commit follows on the partitions' status
+  // without touching the new header's state. The new header cannot be
+  // accepted first, since the pending symbol still holds the ingest buffers.
+  assign ingest_complete = open & (&tone_complete);
+  assign header_complete = tone_start_pin & ingest_complete & !commit;
 
   // symbol state
   always_ff @(posedge core_clk or negedge rst_n) begin
@@ -81,10 +92,26 @@ module ce_sched_ingest
       state <= INGEST_OPEN;
     end else if (drop) begin
       state <= INGEST_DROPPED;
-    end else if (commit | discard) begin
+    end else if ((open & commit) | discard) begin
       state <= INGEST_NONE;
     end
   end
+
+  // complete ingest whose commit waits for the partitions
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      commit_pending <= 1'b0;
+    end else if (commit) begin
+      commit_pending <= 1'b0;
+    end else if (header_complete) begin
+      commit_pending <= 1'b1;
+    end
+  end
+
+  // the pending commit comes before the next header's decision
+  always_ff @(posedge core_clk)
+    if (commit_pending)
+      assert (!header_take);
 
   // lead window of 16 cycles from the pin
   always_ff @(posedge core_clk or negedge rst_n) begin
@@ -130,9 +157,9 @@ module ce_sched_ingest
           tone_count[a] <= tone_count[a] + 9'd1;
           tone_complete[a] <= (tone_count[a] == 9'(TONES - 1));
         end
-        if (tone_start_pin | !open | commit) begin
+        if (commit | (tone_start_pin & !header_complete) | !(open | commit_pending)) begin
           done_seen[a] <= 1'b0;
-        end else if (stat_ingest_done[a] & tone_complete[a]) begin
+        end else if (stat_ingest_done[a] & (tone_complete[a] | commit_pending)) begin
           done_seen[a] <= 1'b1;
         end
       end

@@ -48,6 +48,18 @@ module shuksan_ce #(
     .sync_rst_n (core_rst_sync_n)
   );
 
+  // The tables' control registers are cleared synchronously from a copy of
+  // the core reset whose assertion is synchronized as well, since the tables
+  // keep their contents through a core reset.
+  logic table_rst_n;
+
+  ce_sync u_table_reset_sync (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (core_rst_n),
+    .q     (table_rst_n)
+  );
+
   ce_reset_sync u_ring_reset_sync (
     .clk        (ring_clk),
     .rst_n      (ring_rst_n),
@@ -147,6 +159,7 @@ module shuksan_ce #(
   ce_regs u_regs (
     .core_clk          (core_clk),
     .rst_n             (core_rst_sync_n),
+    .table_rst_n       (table_rst_n),
     .reg_request       (reg_request),
     .reg_write         (reg_write),
     .reg_address       (reg_address),
@@ -378,6 +391,7 @@ module shuksan_ce #(
   ce_coef_bank u_coef_bank (
     .core_clk         (core_clk),
     .rst_n            (core_rst_sync_n),
+    .table_rst_n      (table_rst_n),
     .load_start       (load_start),
     .load_table       (load_table),
     .load_class       (load_class),
