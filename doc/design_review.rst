@@ -316,13 +316,11 @@ R12), whose record gives the figures.
        lower than sign-off's. Sign-off found two SRAM data inputs at
        0.697 ns against 0.595 ns on a net driven by an sg13g2_buf_1.
      - high
-     - The driver becomes an sg13g2_buf_8 in one scripted stage of the
-       routed repair on R18's database (R18a, ``make eco`` with
-       ``flow/resize_cells.tcl``). The flow's cause is not mended: the
-       stage neither checks its final route nor repairs with margin once
-       the electrical repair has stopped.
-     - Sign-off of R18a. Open for the flow: a release run still needs the
-       scripted stage.
+     - Where the electrical repair stops, its fallback now also puts an
+       sg13g2_buf_8 on the net of each macro input within the repair's
+       slew margin (30%) of its limit (``flow/eco.tcl``). The stage still
+       ends with a full route after its last check.
+     - Release run R19.
    * - D13
      - A ``tone_start`` 1 to 4 cycles after the last tone of an accepted
        symbol discards that symbol, although all its tones are in, since

@@ -259,6 +259,41 @@ proc electrical_violators {} {
   return $pins
 }
 
+# Macro inputs carry the tightest slew limits, 0.595 ns at the coefficient
+# tables' pins. The electrical repair keeps SLEW_MARGIN from every limit,
+# and where it stops, its fallback below puts repeaters on the nets of the
+# macro inputs inside that margin as well. R18's fallback acted only on
+# pins over the limit, and its route then left two table inputs at
+# 0.697 ns at sign-off.
+proc macro_margin_pins {} {
+  set block [ord::get_db_block]
+  set factor [expr {1.0 - $::env(SLEW_MARGIN) / 100.0}]
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+      lappend nets [$net getName]
+    }
+  }
+  # a net with no slew limit on any pin gets an empty report
+  set pins {}
+  foreach name [lsort -unique $nets] {
+    sta::redirect_string_begin
+    report_check_types -max_slew -net [get_nets $name] -verbose -digits 4
+    set report [sta::redirect_string_end]
+    if {[string trim $report] eq ""} continue
+    if {![regexp {Pin (\S+) \S+\s+max slew\s+(\S+)\s+slew\s+(\S+)} $report -> pin limit slew]} {
+      utl::error FLW 864 "no slew check of net $name: $report"
+    }
+    if {$slew > $factor * $limit} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 # The last round's route moves wires again, and in trials it left a pin or
 # two up to 2% over the slew or capacitance limit at sign-off (R10). A
 # block may repair slew and capacitance once more on the final route
@@ -431,7 +466,7 @@ if {[info exists ::env(ECO_FINAL_REPAIR)] && $::env(ECO_FINAL_REPAIR)} {
     }
     if {[info exists ::env(ECO_REPEATER_SLEW)]} {
       set drivers {}
-      foreach name [electrical_violators] {
+      foreach name [lsort -unique [concat [electrical_violators] [macro_margin_pins]]] {
         set pin [get_pins -quiet $name]
         if {![llength $pin]} {
           utl::warn FLW 841 "no repeater for $name, which is not a cell's pin"
@@ -457,7 +492,7 @@ if {[info exists ::env(ECO_FINAL_REPAIR)] && $::env(ECO_FINAL_REPAIR)} {
           -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
           -buffer_name eco_electrical_${pass}_$electrical -net_name eco_electrical_net_${pass}_$electrical
       }
-      utl::info FLW 843 "$electrical repeaters on nets over the slew or capacitance limit"
+      utl::info FLW 843 "$electrical repeaters on nets over the slew or capacitance limit or near a macro's slew limit"
     }
 
     # The electrical repair comes after the timing repair, and in R16 it put
