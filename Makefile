@@ -31,7 +31,7 @@ SLOW_LIBS_shuksan_ce = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow
 	$(BUILD)/ihp/sram/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
 	$(PARTITION_VIEWS)/ce_antenna_slow.lib
 
-.PHONY: setup synth floorplan place cts route final eco drc-patch abstract floorplan-check early pictures power-sources sky130 signoff own-checks layout-checks timing-checks antenna-strict handoff clean-block ci
+.PHONY: setup synth floorplan place cts route final eco drc-patch abstract floorplan-check early pictures power-sources sky130 signoff own-checks layout-checks timing-checks table-resets antenna-strict handoff clean-block ci
 
 setup: $(BUILD)/ihp/setup.mk
 
@@ -210,11 +210,18 @@ layout-checks:
 	python3 tests/traces/compare_traces.py
 	$(OPENROAD) tests/utilization/utilization.tcl
 	ODB=$(BUILD)/ce_antenna/results/6_final.odb $(OPENROAD) tests/antenna/port_diodes.tcl
+	$(MAKE) --no-print-directory table-resets
 	$(MAKE) --no-print-directory antenna-strict
 
 timing-checks:
 	sta -no_init -exit tests/flat_timing/flat_timing.tcl
 	$(OPENROAD) tests/clocks/clocks.tcl
+
+# no register that drives a coefficient table's pins has an asynchronous
+# reset, on the top's routed database or on TABLE_ODB
+TABLE_ODB ?= $(BUILD)/shuksan_ce/results/6_final.odb
+table-resets:
+	ODB=$(TABLE_ODB) $(OPENROAD) tests/tables/reset_fanin.tcl
 
 # the kit's antenna deck, crediting a diode only on its own net, on each
 # level's GDS
@@ -267,17 +274,16 @@ port-record:
 clean-block:
 	rm -rf $(WORK)
 
-# The checks that run on every landing. Each level's bench and coverage
-# run beside the model's tests and the flow, since signoff compiles each of
-# its three bench models for about ten minutes on one core, and below -j 5
-# one model at a time. Each branch writes a log of its own and runs to its
-# end, and the logs are printed once all have ended. The mutants run in
-# make signoff alone, since they end about 28 minutes into a level's run
-# and CI took 34 minutes with them.
+# The checks that run on every landing. Each level's bench and coverage,
+# and each level's mutants in a run of their own, run beside the model's
+# tests and the flow, since signoff compiles each of its three bench models
+# for about ten minutes on one core, and below -j 5 one model at a time.
+# Each branch writes a log of its own and runs to its end, and the logs are
+# printed once all have ended.
 CI_SIGNOFF_CORES ?= $(NUM_CORES)
 CI_CHECKS = lock,design,bench,coverage
 CI_LOGS = $(BUILD)/ci
-CI_BRANCHES = ce_antenna shuksan_ce tests flow
+CI_BRANCHES = ce_antenna shuksan_ce ce_antenna_mutants shuksan_ce_mutants tests flow
 
 ci:
 	rm -rf $(CI_LOGS)
@@ -298,12 +304,15 @@ ci:
 		$(MAKE) --no-print-directory early BLOCK=ce_antenna && \
 		$(MAKE) --no-print-directory place BLOCK=shuksan_ce VIEW_SOURCE=place && \
 		$(MAKE) --no-print-directory early BLOCK=shuksan_ce && \
-		$(MAKE) --no-print-directory floorplan-check; \
+		$(MAKE) --no-print-directory floorplan-check && \
+		$(MAKE) --no-print-directory table-resets TABLE_ODB=$(BUILD)/shuksan_ce/results/3_place.odb; \
 	}; \
 	pids=; \
 	for level in ce_antenna shuksan_ce; do \
 		branch $$level signoff run signoff/$$level.toml --only $(CI_CHECKS) -j $(CI_SIGNOFF_CORES) \
 			--out $(BUILD)/signoff-ci/$$level & pids="$$pids $$!"; \
+		branch $${level}_mutants signoff run signoff/$$level.toml --only mutants -j $(CI_SIGNOFF_CORES) \
+			--out $(BUILD)/signoff-ci/$${level}_mutants & pids="$$pids $$!"; \
 	done; \
 	branch tests tests & pids="$$pids $$!"; \
 	branch flow flow & pids="$$pids $$!"; \

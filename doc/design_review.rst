@@ -316,9 +316,9 @@ R12), whose record gives the figures.
        lower than sign-off's. Sign-off found two SRAM data inputs at
        0.697 ns against 0.595 ns on a net driven by an sg13g2_buf_1.
      - high
-     - Where the electrical repair stops, its fallback now also puts an
-       sg13g2_buf_8 on the net of each macro input within the repair's
-       slew margin (30%) of its limit (``flow/eco.tcl``). The stage still
+     - The fallback for what the electrical repair leaves where it stops
+       now also puts an sg13g2_buf_8 on the net of each macro input within
+       the repair's slew margin (30%) of its limit (``flow/eco.tcl``). The stage still
        ends with a full route after its last check.
      - Release run R19.
    * - D13

@@ -260,11 +260,11 @@ proc electrical_violators {} {
 }
 
 # Macro inputs carry the tightest slew limits, 0.595 ns at the coefficient
-# tables' pins. The electrical repair keeps SLEW_MARGIN from every limit,
-# and where it stops, its fallback below puts repeaters on the nets of the
-# macro inputs inside that margin as well. R18's fallback acted only on
-# pins over the limit, and its route then left two table inputs at
-# 0.697 ns at sign-off.
+# tables' pins. The electrical repair keeps SLEW_MARGIN from every limit.
+# Its fallback below, for what the repair leaves where it stops, puts
+# repeaters on the nets of the macro inputs inside that margin as well.
+# R18's fallback acted only on pins over the limit, and its route then
+# left two table inputs at 0.697 ns at sign-off.
 proc macro_margin_pins {} {
   set block [ord::get_db_block]
   set factor [expr {1.0 - $::env(SLEW_MARGIN) / 100.0}]
