@@ -333,7 +333,8 @@ R12), whose record gives the figures.
        commits it later without touching the new header's state
        (``ce_sched_ingest``). An assertion holds that the commit comes
        before the new header's decision.
-     - Bench run ``broken``, a header 1 to 5 cycles after the last tone.
+     - Bench run ``broken``, with the header 1, 2 or 3 cycles after the
+       last tone at seed 1 and 4 or 5 cycles after it at seed 2.
    * - D14
      - A core reset asserted within the setup time of the edge at which a
        coefficient table is written clears the registers that drive the

@@ -27,6 +27,7 @@ module shuksan_ce_tb;
   localparam int MAX_SYMBOLS = 32;
   localparam int SPACING = 12500;
   localparam int SPAN = 5000;
+  localparam int LATENCY = 14500;
   localparam int LEAD = 16;
   localparam real RING_PERIOD = 40.0;
   localparam real RESET_MIN = 160.0;
@@ -78,6 +79,7 @@ module shuksan_ce_tb;
   localparam int ACT_TABLES = 4;
   localparam int ACT_PASSING = 5;
   localparam int ACT_COLLIDE = 6;
+  localparam int ACT_SYMBOLS = 7;
 
   // The idle cycle after a write's fourth flit decides it, and the node
   // samples that cycle at the fifth ring edge after the one that launches
@@ -481,17 +483,20 @@ module shuksan_ce_tb;
 
   // A simulator applies an asynchronous reset on its edge only, so a flop
   // that powers up with its synchronized reset already low clears at the
-  // first clock edge. The check starts from the second edge in reset.
+  // first clock edge. The power-on reset is checked from its second edge,
+  // and every later core reset from its first.
+  bit power_on = 1;
   int reset_edges = 0;
 
   always @(posedge core_clk) begin
     if (armed) begin
       if (!core_rst_n) begin
-        if (est_valid && reset_edges > 0)
+        if (est_valid && (reset_edges > 0 || !power_on))
           error("est_valid high while core_rst_n is asserted");
         reset_edges++;
         holding = 0;
       end else begin
+        power_on = 0;
         reset_edges = 0;
         if (holding && (!est_valid || {est_data, est_antenna, est_port, est_index, est_last} !== held))
           error($sformatf("offer changed before it was taken: valid %b antenna %0d port %0d index %0d, held antenna %0d port %0d index %0d",
@@ -1063,6 +1068,7 @@ module shuksan_ce_tb;
         ACT_TABLES: table_probe();
         ACT_PASSING: passing_traffic(act.arg);
         ACT_COLLIDE: collide_load(act.ev, act.arg & 1, act.arg >>> 1);
+        ACT_SYMBOLS: read_expect(REG_SYMBOLS, {16'(dropped_count), 16'(accepted_count)});
         default: ;
       endcase
     end
@@ -1132,8 +1138,9 @@ module shuksan_ce_tb;
     events[e].stall_offset = offset;
   endfunction
 
-  // the later events with their register writes, class reads and overrun flags
-  task automatic run_later(int first);
+  // the later events with their register writes, class reads and overrun
+  // flags, and with counts set the symbol counts after each dropped header
+  task automatic run_later(int first, bit counts = 0);
     actions.delete();
     for (int i = first; i < events.size(); i++) begin
       load_class(table_of(events[i].sym), class_of(events[i].sym));
@@ -1143,6 +1150,8 @@ module shuksan_ce_tb;
         add_action(events[i].header + 7000, ACT_CLASS, i, 0);
       if (!events[i].accept)
         add_action(events[i].header + 5600, ACT_STATUS, i, STATUS_OVERRUN);
+      if (!events[i].accept && counts)
+        add_action(events[i].header + 5601, ACT_SYMBOLS, i, 0);
     end
     program_event(first);
     events[first].programmed = 1;
@@ -1495,6 +1504,77 @@ module shuksan_ce_tb;
     ready_mode = READY_RANDOM;
     start_plan();
     run_events();
+
+    // the cases of a late last tone are shared between the seeds
+    if (seed % 2 == 1)
+      late_last_tone('{1, 2, 3});
+    else
+      late_last_tone('{4, 5});
+  endtask
+
+  // A symbol whose last tone comes x cycles before the next header, with
+  // lead, span and spacing kept but past the window, is committed with
+  // that tone and estimated. The next header is dropped with overrun, since
+  // the symbol still holds its ingest buffers. Its tones are sent, and no
+  // estimate of it may leave.
+  task automatic late_last_tone(int gaps[$]);
+    int late_symbol;
+    int next_symbol;
+    int first;
+    int late;
+    longint t;
+    event_t ev;
+    late_symbol = -1;
+    next_symbol = -1;
+    for (int s = 0; s < symbols; s++)
+      if (enables(s) == 4'b1111 && late_symbol < 0)
+        late_symbol = s;
+    for (int s = 0; s < symbols; s++)
+      if (s != late_symbol && late_symbol >= 0 && table_of(s) == table_of(late_symbol) && next_symbol < 0)
+        next_symbol = s;
+    if (late_symbol < 0 || next_symbol < 0) begin
+      error($sformatf("case %s lacks the symbols of the late last tone test", case_name));
+      return;
+    end
+
+    // each late symbol follows the dropped header before it by the spacing
+    first = events.size();
+    t = cycle + 3000;
+    foreach (gaps[i]) begin
+      ev = new_event(late_symbol, t);
+      plan_tones(ev, SPAN - 1, SPACING - SPAN + 1 - gaps[i], 200);
+      late = 0;
+      for (int a = 1; a < 4; a++)
+        if (ev.last[a] > ev.last[late])
+          late = a;
+      for (int a = 0; a < 4; a++)
+        if (a != late && ev.last[a] == ev.last[late])
+          ev.last[a] = ev.last[a] - 16'd1;
+      events.push_back(ev);
+      void'(add_later_event(next_symbol, t + SPACING, 0));
+      t += 2*SPACING;
+    end
+    ready_mode = READY_HIGH;
+    run_later(first, 1);
+
+    // an estimate of the last dropped symbol would leave by now
+    wait_edge(events[events.size() - 1].last_tone + LATENCY);
+
+    foreach (gaps[i]) begin
+      int e;
+      e = first + 2*i;
+      if (events[e].last_tone != events[e + 1].header - gaps[i])
+        error($sformatf("event %0d: last tone %0d cycles before the next header, planned %0d",
+                        e, events[e + 1].header - events[e].last_tone, gaps[i]));
+      if (events[e].transfers != 4*PAIRS*ones(event_enables(e)))
+        error($sformatf("event %0d: %0d estimate transfers, expected %0d",
+                        e, events[e].transfers, 4*PAIRS*ones(event_enables(e))));
+      if (events[e].last_estimate - events[e].last_tone > LATENCY)
+        error($sformatf("event %0d: last estimate %0d cycles after the last tone, the limit is %0d",
+                        e, events[e].last_estimate - events[e].last_tone, LATENCY));
+      $display("last tone %0d cycles before the next header: event %0d, %0d transfers, the last %0d cycles after its last tone",
+               gaps[i], e, events[e].transfers, events[e].last_estimate - events[e].last_tone);
+    end
   endtask
 
   // ring node
@@ -2369,7 +2449,7 @@ module shuksan_ce_tb;
       "stalls": budget_cycles = 60000 + 8 * (SPACING + 7500);
       "enables": budget_cycles = 70000 + (symbols + 7) * SPACING;
       "registers": budget_cycles = 70000 + ((symbols < 6 ? 6 : symbols) + 4) * SPACING;
-      "broken": budget_cycles = 60000 + 10 * SPACING;
+      "broken": budget_cycles = 60000 + 18 * SPACING;
       "ring": budget_cycles = 90000 + 4 * SPACING;
       "resets": budget_cycles = 70000 + 20 * SPACING;
       "coefficients": budget_cycles = 60000 + (symbols + 2*RACE_PROBES) * SPACING;
