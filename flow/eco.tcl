@@ -284,7 +284,7 @@ proc macro_margin_pins {} {
     report_check_types -max_slew -net [get_nets $name] -verbose -digits 4
     set report [sta::redirect_string_end]
     if {[string trim $report] eq ""} continue
-    if {![regexp {Pin (\S+) \S+\s+max slew\s+(\S+)\s+slew\s+(\S+)} $report -> pin limit slew]} {
+    if {![regexp {Pin (\S+) [^\n]*\n\s*max slew\s+(\S+)\s+slew\s+(\S+)} $report -> pin limit slew]} {
       utl::error FLW 864 "no slew check of net $name: $report"
     }
     if {$slew > $factor * $limit} {
