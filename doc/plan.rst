@@ -1162,7 +1162,11 @@ needs a reason from a report, a review or a failing test, and the run that
 gave it. The interpolator's setup miss (R12) was such a reason, and commit
 ``eb4a7a9`` copies its window and coefficient registers for each product
 group (section Top level). That change touches only ``rtl/ce_interp.sv``,
-leaves the function as it was, and is the state of ``rtl/`` from R13 on.
+leaves the function as it was, and is the state of ``rtl/`` from R13 to
+R18a. Two faults of the top's own logic, each shown by a failing test,
+were then mended in commit ``42aa30d`` (review rows D13 and D14), in
+``ce_sched_ingest``, ``ce_regs``, ``ce_coef_bank`` and ``shuksan_ce``. The
+partition's RTL is unchanged, and ``rtl/`` has this state from R19 on.
 
 .. list-table::
    :header-rows: 1

@@ -479,3 +479,22 @@ Routed figures are sign-off's, on its own extraction.
      - every route ended with 0 violations; DRC (main decks) and LVS
        clean; no electrical miss; flat timing met; SIGNOFF PASS
      - 2,908.80 x 1,897.56 um, 1.53:1
+   * - R19p
+     - ``ce_antenna``
+     - release run from a clean checkout with the mended top RTL, twelve
+       threads; DEF and netlist identical to R18p's
+     - +0.435
+     - 0.0
+     - +0.059
+     - DRC clean; SIGNOFF PASS
+     - 1,429.44 x 635.04 um, 228,014 um2 of cells
+   * - R19
+     - ``shuksan_ce``
+     - release run with the mended top RTL, twelve threads; stopped in the
+       first routed repair stage on a pattern of the new margin pass
+     - -1.60 before the stage, +0.400 after its sizing, on the flow's
+       extraction
+     -
+     - -0.09 before the stage, on the flow's extraction
+     - first route left 1 violation; not signed off
+     - 2,908.80 x 1,897.56 um, 1.53:1, 52,273 cells at synthesis
