@@ -320,7 +320,8 @@ R12), whose record gives the figures.
        now also puts an sg13g2_buf_8 on the net of each macro input within
        the repair's slew margin (30%) of its limit (``flow/eco.tcl``). The stage still
        ends with a full route after its last check.
-     - Release run R19.
+     - Not yet covered. The pass ran in R19a's stage and gave one net a
+       repeater, and R19a failed sign-off for other causes.
    * - D13
      - A ``tone_start`` 1 to 4 cycles after the last tone of an accepted
        symbol discards that symbol, although all its tones are in, since

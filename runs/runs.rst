@@ -498,3 +498,13 @@ Routed figures are sign-off's, on its own extraction.
      - -0.09 before the stage, on the flow's extraction
      - first route left 1 violation; not signed off
      - 2,908.80 x 1,897.56 um, 1.53:1, 52,273 cells at synthesis
+   * - R19a
+     - ``shuksan_ce``
+     - one routed-repair stage on R19's database with the margin pass
+       mended
+     - -0.674
+     - -1.983
+     - not yet judged when recorded
+     - 2 Metal3 spacing violations of ``scan_out[17]`` after the stage's
+       routes; 4 pins over the capacitance limit; SIGNOFF FAIL
+     - 2,908.80 x 1,897.56 um, 1.53:1
