@@ -101,7 +101,11 @@ parasitics estimated from the placement before its full route, ended
 with no setup, slew or capacitance miss, so sign-off's extraction of the
 routed nets reads these paths much worse than the stage did. The cause of
 that gap is not known. Crossings, equivalence, structure, placement,
-the grid, macros, sign-off's antenna check and the corners pass. The own
+the grid, macros, sign-off's antenna check, routing, DRC on the kit's
+main decks, LVS, IR drop (0.38%) and power (96.17 mW) pass, and so do the
+bench, gate simulation, coverage and mutants. The record check fails on
+setup, cell area (942,500 against 924,005 um2), wire length (3.74 against
+3.62 m) and excepted endpoints (4,266 against 4,402). The own
 layout checks that had ended by then pass on R19a: the four-state check,
 the probes, floorplan and pins, scan shift of both levels (four and 24
 chains), the partition's port diodes and the table-reset check.
@@ -110,6 +114,7 @@ chains), the partition's port diodes and the table-reset check.
 
    fail setup/func/slow_1p08V_125C: -0.67366 ns (at least 0), near_sym_gold_x2[57]$_DFF_P_/Q to u_ant1/sym_gold_x2[26]; 6 of 12904 endpoints miss, by 1.983 ns in all
    fail capacitance/func/slow_1p08V_125C: 4 pins over; worst hold21594/X 370.5 fF (at most 300), hold22099/X 362.9 fF (at most 300)
+   SIGNOFF FAIL shuksan_ce (not signed off): 28 passed; failed: slack, electrical, record; not applicable: frozen, rebuilt, faults
         1   24.1192    0.1774    0.7515    8.3953 ^ hold22098/X (sg13g2_dlygate4sd3_1)
         1    3.4606    0.0308    0.1722    8.5675 ^ hold21828/X (sg13g2_buf_16)
         1  362.9399    2.2880    1.5911   10.1586 ^ hold22099/X (sg13g2_buf_1)
@@ -120,11 +125,11 @@ What failed or went unchecked
 R19 does not sign off the top. The repair stages, the finish, the top's
 sign-off, the sky130 reference and the own checks did not run in it.
 R19a does not sign off the top either: it fails setup and capacitance on
-the clock-tree stage's hold cells, and its route keeps two Metal3 spacing
-violations of ``scan_out[17]`` at its pin, which sign-off's DRC had not
-yet judged when this record was written. R19a's sign-off, traces, antenna
-reading and flat timing had not ended then, and their verdicts are not
-recorded here. The margin pass of D12 has run in one stage, found one net
+the clock-tree stage's hold cells. The router's two Metal3 spacing marks
+of ``scan_out[17]`` at its pin are not marked by sign-off's routing and
+DRC checks. The traces, the top's stricter antenna reading and flat
+timing of R19a had not ended when this record was written, and their
+verdicts are not recorded here (the partition's antenna reading passed). The margin pass of D12 has run in one stage, found one net
 and given it a repeater. Whether R18's slew miss stays away in a release
 is not shown. The record check will fail on any new top layout whose
 figures move from R18a's in ``runs/signoff.csv``.

@@ -504,7 +504,8 @@ Routed figures are sign-off's, on its own extraction.
        mended
      - -0.674
      - -1.983
-     - not yet judged when recorded
-     - 2 Metal3 spacing violations of ``scan_out[17]`` after the stage's
-       routes; 4 pins over the capacitance limit; SIGNOFF FAIL
+     - +0.005
+     - router's 2 Metal3 spacing marks of ``scan_out[17]``, not marked by
+       sign-off; DRC (main decks) and LVS clean; 4 pins over the
+       capacitance limit; SIGNOFF FAIL
      - 2,908.80 x 1,897.56 um, 1.53:1
