@@ -148,6 +148,9 @@ export ECO_SETUP_MARGIN = 0.4
 # the slow corner's maximum capacitance, as sign-off reads it (eco.tcl)
 export ECO_SLOW_CAPACITANCE = 1.12
 export ECO_HOLD_MARGIN = 0.05
+# hold cells on paths within the setup margin, as far as hold allows
+# (eco.tcl)
+export ECO_HOLD_CELL_RELEASE = 1
 # Sign-off holds fanout to 8 without the diodes, and up to four diodes on a
 # net of eight loads are left unsplit (eco.tcl).
 export ECO_FANOUT_LIMIT = 12
