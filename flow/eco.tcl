@@ -340,6 +340,90 @@ if {[info exists ::env(ECO_FINAL_REPAIR)] && $::env(ECO_FINAL_REPAIR)} {
       read_parasitics $rules
     }
 
+    # The hold repair before routing sees clock arrivals estimated from
+    # global routes, and on R19's top it put u_ant1's clock 1.6 ns later
+    # at the fast corner than the extraction did, on a clock net that
+    # the global router had sent round a partition. Its chains of up to
+    # eight delay cells then missed setup on the extraction. A block may
+    # take out hold cells on paths within the setup margin, as far as the
+    # hold slack at each cell's output, less the hold margin, allows
+    # (ECO_HOLD_CELL_RELEASE). Hold repair below puts back what is short.
+    set merged {}
+    if {[info exists ::env(ECO_FINAL_TIMING)] && $::env(ECO_FINAL_TIMING) &&
+        [info exists ::env(ECO_HOLD_CELL_RELEASE)] && $::env(ECO_HOLD_CELL_RELEASE)} {
+      set margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0.0}]
+
+      # The paths are read first, since the pin properties below
+      # recompute timing, which frees the paths (a crash in trials).
+      set candidates {}
+      foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                          -slack_max $::env(SETUP_SLACK_MARGIN)] {
+        set names {}
+        foreach pin [[$path_end path] pins] {
+          if {[regexp {^(hold[0-9]+)/X$} [get_full_name $pin] -> name] && $name ni $names} {
+            lappend names $name
+          }
+        }
+        if {[llength $names]} {
+          lappend candidates $names
+        }
+      }
+
+      # each cell's delay at the fast and the slow corner
+      set plans {}
+      foreach names $candidates {
+        set budget 1e9
+        set delays {}
+        foreach name $names {
+          set output [get_pins $name/X]
+          set input [get_pins $name/A]
+          set budget [expr {min($budget, [get_property $output slack_min])}]
+          set fast [expr {max([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise], \
+                              [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
+          set slow [expr {max([get_property $output arrival_max_rise] - [get_property $input arrival_max_rise], \
+                              [get_property $output arrival_max_fall] - [get_property $input arrival_max_fall])}]
+          lappend delays [list $name $fast $slow]
+        }
+        lappend plans [list [expr {$budget - $margin}] $delays]
+      }
+
+      # slowest cells first, each path's budget less what other paths
+      # already took out of it
+      set released [dict create]
+      foreach plan $plans {
+        lassign $plan budget delays
+        foreach entry $delays {
+          if {[dict exists $released [lindex $entry 0]]} {
+            set budget [expr {$budget - [lindex $entry 1]}]
+          }
+        }
+        foreach entry [lsort -real -decreasing -index 2 $delays] {
+          lassign $entry name fast slow
+          if {[dict exists $released $name] || $fast > $budget} continue
+          set budget [expr {$budget - $fast}]
+          dict set released $name 1
+        }
+      }
+
+      # The loads of each cell are kept, to route their merged nets again
+      # below. remove_buffers without names strips every buffer, and with
+      # the incremental global route open it stopped on a net that the
+      # routed database holds without a global route (a crash in GRT's
+      # removeNet).
+      set names [dict keys $released]
+      foreach name $names {
+        foreach iterm [[[$block findInst $name] findITerm X] getNet] getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend merged [$iterm getName]
+          }
+        }
+      }
+      if {[llength $names]} {
+        remove_buffers {*}$names
+      }
+      utl::info FLW 865 "[llength $names] hold cells taken out of [llength $candidates] paths within the setup margin"
+    }
+
     set units [$block getDbUnitsPerMicron]
     set masters {}
     foreach inst [$block getInsts] {
@@ -350,78 +434,17 @@ if {[info exists ::env(ECO_FINAL_REPAIR)] && $::env(ECO_FINAL_REPAIR)} {
       dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
     }
     global_route -start_incremental
+
+    # a pin connected again marks its net for the global router
+    foreach name $merged {
+      set iterm [$block findITerm $name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $net
+    }
+
     if {[info exists ::env(ECO_FINAL_TIMING)] && $::env(ECO_FINAL_TIMING)} {
-      # The hold repair before routing sees clock arrivals estimated from
-      # global routes, and on R19's top it put u_ant1's clock 1.6 ns later
-      # at the fast corner than the extraction did, on a clock net that
-      # the global router had sent round a partition. Its chains of up to
-      # eight delay cells then missed setup on the extraction. A block may
-      # take out hold cells on paths within the setup margin, as far as the
-      # hold slack at each cell's output, less the hold margin, allows
-      # (ECO_HOLD_CELL_RELEASE). Hold repair below puts back what is short.
-      if {[info exists ::env(ECO_HOLD_CELL_RELEASE)] && $::env(ECO_HOLD_CELL_RELEASE)} {
-        set margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0.0}]
-
-        # The paths are read first, since the pin properties below
-        # recompute timing, which frees the paths (a crash in trials).
-        set candidates {}
-        foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-                            -slack_max $::env(SETUP_SLACK_MARGIN)] {
-          set names {}
-          foreach pin [[$path_end path] pins] {
-            if {[regexp {^(hold[0-9]+)/X$} [get_full_name $pin] -> name] && $name ni $names} {
-              lappend names $name
-            }
-          }
-          if {[llength $names]} {
-            lappend candidates $names
-          }
-        }
-
-        # each cell's delay at the fast and the slow corner
-        set plans {}
-        foreach names $candidates {
-          set budget 1e9
-          set delays {}
-          foreach name $names {
-            set output [get_pins $name/X]
-            set input [get_pins $name/A]
-            set budget [expr {min($budget, [get_property $output slack_min])}]
-            set fast [expr {max([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise], \
-                                [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
-            set slow [expr {max([get_property $output arrival_max_rise] - [get_property $input arrival_max_rise], \
-                                [get_property $output arrival_max_fall] - [get_property $input arrival_max_fall])}]
-            lappend delays [list $name $fast $slow]
-          }
-          lappend plans [list [expr {$budget - $margin}] $delays]
-        }
-
-        # slowest cells first, each path's budget less what other paths
-        # already took out of it
-        set released [dict create]
-        foreach plan $plans {
-          lassign $plan budget delays
-          foreach entry $delays {
-            if {[dict exists $released [lindex $entry 0]]} {
-              set budget [expr {$budget - [lindex $entry 1]}]
-            }
-          }
-          foreach entry [lsort -real -decreasing -index 2 $delays] {
-            lassign $entry name fast slow
-            if {[dict exists $released $name] || $fast > $budget} continue
-            set budget [expr {$budget - $fast}]
-            dict set released $name 1
-          }
-        }
-
-        # remove_buffers without names strips every buffer
-        set names [dict keys $released]
-        if {[llength $names]} {
-          remove_buffers {*}$names
-        }
-        utl::info FLW 865 "[llength $names] hold cells taken out of [llength $candidates] paths within the setup margin"
-      }
-
       # every failing endpoint
       set ::env(TNS_END_PERCENT) 100
       repair_timing_helper -setup
