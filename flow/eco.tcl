@@ -412,7 +412,7 @@ if {[info exists ::env(ECO_FINAL_REPAIR)] && $::env(ECO_FINAL_REPAIR)} {
       # removeNet).
       set names [dict keys $released]
       foreach name $names {
-        foreach iterm [[[$block findInst $name] findITerm X] getNet] getITerms] {
+        foreach iterm [[[[$block findInst $name] findITerm X] getNet] getITerms] {
           if {[$iterm isInputSignal]} {
             lappend merged [$iterm getName]
           }
