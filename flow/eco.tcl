@@ -345,10 +345,13 @@ if {[info exists ::env(ECO_FINAL_REPAIR)] && $::env(ECO_FINAL_REPAIR)} {
     # at the fast corner than the extraction did, on a clock net that
     # the global router had sent round a partition. Its chains of up to
     # eight delay cells then missed setup on the extraction. A block may
-    # take out hold cells on paths within the setup margin, as far as the
-    # hold slack at each cell's output, less the hold margin, allows
-    # (ECO_HOLD_CELL_RELEASE). Hold repair below puts back what is short.
-    set merged {}
+    # make hold cells on paths within the setup margin into plain buffers,
+    # as far as the hold slack at each cell's output, less the hold margin,
+    # allows (ECO_HOLD_CELL_RELEASE). Hold repair below puts back what is
+    # short. The cells stay, so that no net changes its pins: removing 609
+    # of them on R19's route gave the global router as many new nets, and
+    # the detailed route kept 2,818 TopMetal1 shorts over the partitions.
+    set released {}
     if {[info exists ::env(ECO_FINAL_TIMING)] && $::env(ECO_FINAL_TIMING) &&
         [info exists ::env(ECO_HOLD_CELL_RELEASE)] && $::env(ECO_HOLD_CELL_RELEASE)} {
       set margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0.0}]
@@ -389,39 +392,24 @@ if {[info exists ::env(ECO_FINAL_REPAIR)] && $::env(ECO_FINAL_REPAIR)} {
 
       # slowest cells first, each path's budget less what other paths
       # already took out of it
-      set released [dict create]
+      set chosen [dict create]
       foreach plan $plans {
         lassign $plan budget delays
         foreach entry $delays {
-          if {[dict exists $released [lindex $entry 0]]} {
+          if {[dict exists $chosen [lindex $entry 0]]} {
             set budget [expr {$budget - [lindex $entry 1]}]
           }
         }
         foreach entry [lsort -real -decreasing -index 2 $delays] {
           lassign $entry name fast slow
-          if {[dict exists $released $name] || $fast > $budget} continue
+          if {[dict exists $chosen $name] || $fast > $budget} continue
           set budget [expr {$budget - $fast}]
-          dict set released $name 1
+          dict set chosen $name 1
         }
       }
 
-      # The loads of each cell are kept, to route their merged nets again
-      # below. remove_buffers without names strips every buffer, and with
-      # the incremental global route open it stopped on a net that the
-      # routed database holds without a global route (a crash in GRT's
-      # removeNet).
-      set names [dict keys $released]
-      foreach name $names {
-        foreach iterm [[[[$block findInst $name] findITerm X] getNet] getITerms] {
-          if {[$iterm isInputSignal]} {
-            lappend merged [$iterm getName]
-          }
-        }
-      }
-      if {[llength $names]} {
-        remove_buffers {*}$names
-      }
-      utl::info FLW 865 "[llength $names] hold cells taken out of [llength $candidates] paths within the setup margin"
+      set released [dict keys $chosen]
+      utl::info FLW 865 "[llength $released] hold cells to become buffers, on [llength $candidates] paths within the setup margin"
     }
 
     set units [$block getDbUnitsPerMicron]
@@ -433,16 +421,26 @@ if {[info exists ::env(ECO_FINAL_REPAIR)] && $::env(ECO_FINAL_REPAIR)} {
     foreach net [$block getNets] {
       dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
     }
-    global_route -start_incremental
 
-    # a pin connected again marks its net for the global router
-    foreach name $merged {
-      set iterm [$block findITerm $name]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-      set net [$iterm getNet]
-      $iterm disconnect
-      $iterm connect $net
+    # A delay cell becomes an sg13g2_buf_2, which fits in its place, and
+    # an sg13g2_buf_1 an sg13g2_buf_4, since R19's chains ended in buf_1
+    # cells driving the long wires to the partitions' pins. The swap comes
+    # before the incremental global route opens, which would route the
+    # cells' nets again, and the cells are legalized below with the other
+    # changed cells.
+    set plain [[ord::get_db] findMaster sg13g2_buf_2]
+    set strong [[ord::get_db] findMaster sg13g2_buf_4]
+    foreach name $released {
+      set inst [$block findInst $name]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_dlygate* $master]} {
+        $inst swapMaster $plain
+      } elseif {$master eq "sg13g2_buf_1"} {
+        $inst swapMaster $strong
+      }
     }
+
+    global_route -start_incremental
 
     if {[info exists ::env(ECO_FINAL_TIMING)] && $::env(ECO_FINAL_TIMING)} {
       # every failing endpoint
