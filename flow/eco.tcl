@@ -440,6 +440,12 @@ if {[info exists ::env(ECO_FINAL_REPAIR)] && $::env(ECO_FINAL_REPAIR)} {
       }
     }
 
+    # the repairs refuse parasitics read before a swap (EST-0104)
+    if {[llength $released]} {
+      estimate_parasitics -placement
+      read_parasitics $rules
+    }
+
     global_route -start_incremental
 
     if {[info exists ::env(ECO_FINAL_TIMING)] && $::env(ECO_FINAL_TIMING)} {
