@@ -38,8 +38,8 @@ where R18's ended with none.
 
 The first repair stage read -1.60 ns of setup on its own extraction. The
 worst path runs from ``scan_in[6]`` to ``u_ant1/scan_in[2]`` through five
-sg13g2_dlygate4sd3_1 cells that the clock-tree stage's hold repair put in
-(965 hold buffers there), and which the later timing no longer needs: the
+sg13g2_dlygate4sd3_1 cells that the global-route stage's hold repair put
+in, and which the later timing no longer needs: the
 path has 5.3 ns of hold slack at the slow corner and 2.1 ns at the fast
 one with them in place, on the placement's parasitics. Sizing in the
 stage met setup with its 0.4 ns margin. The stage then stopped in its
@@ -93,15 +93,22 @@ R19a's sign-off at twelve jobs fails on setup and capacitance. Six
 endpoints at partition inputs miss setup by up to 0.674 ns, and four
 pins are over the 300 fF capacitance limit, in every mode. Both come from
 the same cause as the path above: chains of sg13g2_dlygate4sd3_1 cells
-that the clock-tree stage's hold repair put on paths from the top's
+that the global-route stage's hold repair put on paths from the top's
 registers beside the partitions into the partitions' inputs, each chain
 ending in an sg13g2_buf_1 that drives the long wire to the partition's
 pin (``hold22099``, 362.9 fF, 2.29 ns of slew). The stage's repairs, on
 parasitics estimated from the placement before its full route, ended
 with no setup, slew or capacitance miss, so sign-off's extraction of the
-routed nets reads these paths much worse than the stage did. The cause of
-that gap is not known. Crossings, equivalence, structure, placement,
-the grid, macros, sign-off's antenna check, routing, DRC on the kit's
+routed nets reads these paths much worse than the stage did. The
+global-route stage estimated the clock of ``u_ant1`` at 2.77 ns at the
+fast corner, on a clock net that its route sends round the partition, and
+R19a's extraction puts it at 1.16 ns. That stage's hold repair began
+with 208 endpoints short of hold, the worst by 1.75 ns, all named ones at
+``u_ant1``'s inputs, and put on them chains of delay cells that hold does
+not need. The full route then moved these paths by about 0.9 ns, since
+the path above reads -0.48 ns on the flow's own extraction of R19a where
+the stage had met it with its 0.4 ns margin (``runs/r21_release.rst``).
+Crossings, equivalence, structure, placement, the grid, macros, sign-off's antenna check, routing, DRC on the kit's
 main decks, LVS, IR drop (0.38%) and power (96.17 mW) pass, and so do the
 bench, gate simulation, coverage and mutants. The record check fails on
 setup, cell area (942,500 against 924,005 um2), wire length (3.74 against
@@ -125,7 +132,7 @@ What failed or went unchecked
 R19 does not sign off the top. The repair stages, the finish, the top's
 sign-off, the sky130 reference and the own checks did not run in it.
 R19a does not sign off the top either: it fails setup and capacitance on
-the clock-tree stage's hold cells. The router's two Metal3 spacing marks
+the global-route stage's hold cells. The router's two Metal3 spacing marks
 of ``scan_out[17]`` at its pin are not marked by sign-off's routing and
 DRC checks. The traces, the top's stricter antenna reading and flat
 timing of R19a had not ended when this record was written, and their

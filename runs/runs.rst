@@ -509,3 +509,33 @@ Routed figures are sign-off's, on its own extraction.
        sign-off; DRC (main decks) and LVS clean; 4 pins over the
        capacitance limit; SIGNOFF FAIL
      - 2,908.80 x 1,897.56 um, 1.53:1
+   * - R19b
+     - ``shuksan_ce``
+     - one routed-repair stage on R19's database with hold cells on paths
+       within the setup margin made buffers (609 cells)
+     - +1.080
+     - 0.0
+     - -0.002 at one input
+     - router's 2 Metal3 spacing marks of ``scan_out[17]``, not marked by
+       sign-off; DRC (main decks) and LVS clean; 3 pins over the
+       capacitance limit and 6 over the slew limit; SIGNOFF FAIL
+     - 2,908.80 x 1,897.56 um, 1.53:1
+   * - R21p
+     - ``ce_antenna``
+     - release run from a clean checkout at commit ``7c5012b``, twelve
+       threads; DEF and netlist identical to R19p's
+     - +0.435
+     - 0.0
+     - +0.059
+     - DRC clean; SIGNOFF FAIL on the rtl check alone, which passes alone
+       on the same files
+     - 1,429.44 x 635.04 um, 228,014 um2 of cells
+   * - R21
+     - ``shuksan_ce``
+     - release run at commit ``7c5012b``, twelve threads; stopped in the
+       first routed repair stage, whose log matched R19b's
+     - -1.60 before the stage, on the flow's extraction
+     -
+     - -0.09 before the stage, on the flow's extraction
+     - first route left 1 violation; not signed off
+     - 2,908.80 x 1,897.56 um, 1.53:1
