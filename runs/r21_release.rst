@@ -34,8 +34,9 @@ after four. It was stopped. Swapping the cells without a new extraction
 The stage read -1.60 ns of setup and -0.09 ns of hold, as R19a's did,
 made 609 hold cells on 97 paths into buffers, and met setup with its
 0.4 ns margin by sizing 88 cells. Hold repair then put 11 hold buffers
-in, the electrical repair and the margin pass changed 68 more cells, and
-the full route of 60,125 nets ended with one violation, as R19a's did.
+in, and the electrical repair put in 37 buffers and resized 30 cells, 745
+cells in all. The full route of 60,125 nets ended with one violation, as
+R19a's did.
 After 52 and then 3 diodes the routes ended with the two Metal3 spacing
 marks of ``scan_out[17]`` at its west pin that R19a's route left.
 
@@ -131,11 +132,48 @@ did in R19p's full sign-off on the same netlist.
 
 The top's synthesis, placement and clock tree have R19's checksums, and
 the log of its global-route stage matches R19's line for line but for
-run times (208 and then 128 endpoints short of hold). Its first detailed route ended with one
-violation, as R19's did. Its first routed repair stage logged the same
+run times (208 and then 128 endpoints short of hold). Its first detailed
+route ended with one violation, as R19's did. Its first routed repair stage logged the same
 lines as R19b's up to its reroute after the diodes. The run was stopped
 there, 3 hours after its start, since its second stage and the top's
 sign-off could not end within the session.
+
+Before and after
+----------------
+
+Both stages ran on R19's routed database. Figures are sign-off's, and
+flat timing is the project's own check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R19a
+     - R19b
+   * - Hold cells made buffers
+     - none
+     - 609
+   * - Setup (ns)
+     - -0.674, 6 endpoints at partition inputs
+     - +0.058
+   * - Hold (ns)
+     - +0.005
+     - -0.002, one input
+   * - Pins over the capacitance limit
+     - 4, worst 370.5 fF
+     - 3, worst 488.3 fF
+   * - Pins over the slew limit
+     - none
+     - 6, worst 3.073 ns
+   * - Cell area (um2)
+     - 942,500
+     - 939,386
+   * - Flat timing
+     - not recorded
+     - fails, -0.884 ns in the test modes
+   * - Verdict
+     - SIGNOFF FAIL, 28 passed
+     - SIGNOFF FAIL, 28 passed
 
 What failed or went unchecked
 -----------------------------
