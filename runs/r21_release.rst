@@ -63,7 +63,7 @@ do-finish do-gds``) on that database.
 R19b's sign-off ran on four jobs beside R21 with ``--record`` and failed
 on slack and electrical. Setup is met by 0.058 ns, inside the
 interpolator, and the partition inputs that R19a missed by up to
-0.674 ns now have over 1 ns. Hold misses by 0.002 ns at one input,
+0.674 ns now have 3.8 ns and more on the partition's Liberty view. Hold misses by 0.002 ns at one input,
 ``tone_symbol[1]`` to ``u_tone_pipe.tone_symbol_pin[1]``, in every mode
 at the fast corner. Three nets from the registers
 ``near_sym_gold_x1[79]``, ``[83]`` and ``[87]`` in the south strip to

@@ -513,7 +513,7 @@ Routed figures are sign-off's, on its own extraction.
      - ``shuksan_ce``
      - one routed-repair stage on R19's database with hold cells on paths
        within the setup margin made buffers (609 cells)
-     - +1.080
+     - +0.058
      - 0.0
      - -0.002 at one input
      - router's 2 Metal3 spacing marks of ``scan_out[17]``, not marked by
