@@ -105,6 +105,27 @@ reset pin. Hold misses by 0.002 ns as at sign-off.
    flat_timing: problem func fast: hold slack -0.002372 ns
    flat_timing: FAIL
 
+R19c Second stage
+-----------------
+
+R19c is the same stage run once more on a copy of R19b's build, as
+``make final`` runs two, at twelve threads. It read +0.06 ns of setup and
++0.01 ns of hold on its extraction, made 10 hold cells into buffers,
+repaired setup with 7 repeaters, and its electrical repair stopped after
+holding 20 nets whose global routes miss pins (RSZ-0074), after which 5
+nets got repeaters. 76 cells were added or resized, and the full route of
+60,149 nets ended with the same two marks of ``scan_out[17]``. Only
+sign-off's slack and electrical checks were run on it (``--only``). Hold
+and the three long nets into ``u_ant2`` now pass, and a new net over the
+capacitance limit and nine setup endpoints on the ring's register path
+fail.
+
+.. code-block:: text
+
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst fanout22612/X 369.2 fF (at most 300)
+   fail setup/func/slow_1p08V_125C: -0.089224 ns (at least 0), u_regs.table_request$_SDFFE_PN0P_/Q to u_ring_node.u_access.reg_write_data[30]$_DFFE_PP_/D; 9 of 12904 endpoints miss, by 0.4612 ns in all
+   figures: period_ns=7.142 setup_slack_ns=-0.089224 hold_slack_ns=0.017251
+
 R21 Release run
 ---------------
 
@@ -175,6 +196,10 @@ flat timing is the project's own check.
      - SIGNOFF FAIL, 28 passed
      - SIGNOFF FAIL, 28 passed
 
+R19c, the second stage on R19b, reads -0.089 ns of setup on 9 endpoints,
++0.017 ns of hold and one pin at 369.2 fF on sign-off's slack and
+electrical checks alone.
+
 What failed or went unchecked
 -----------------------------
 
@@ -182,7 +207,8 @@ No ``make signoff`` has yet given SIGNOFF PASS at both levels with the
 present RTL. R21's partition failed sign-off's rtl check, which passes
 alone on the same files, and its top was stopped in its first repair
 stage. R19b is a stage run by hand on R19's build, one where ``make
-final`` runs two. The global-route stage's estimate of a clock net that
+final`` runs two, and R19c, the second, was judged by sign-off's slack and
+electrical checks alone. The global-route stage's estimate of a clock net that
 its route sends round a partition is not mended: the routed repair now
 takes out what its hold repair put in without need, and that repair
 still spends about 32 minutes on it. The router's two spacing marks of

@@ -539,3 +539,13 @@ Routed figures are sign-off's, on its own extraction.
      - -0.09 before the stage, on the flow's extraction
      - first route left 1 violation; not signed off
      - 2,908.80 x 1,897.56 um, 1.53:1
+   * - R19c
+     - ``shuksan_ce``
+     - a second routed-repair stage on R19b's database
+     - -0.089
+     - -0.461
+     - +0.017
+     - router's 2 Metal3 spacing marks of ``scan_out[17]``; 1 pin over
+       the capacitance limit; only sign-off's slack and electrical checks
+       run
+     - 2,908.80 x 1,897.56 um, 1.53:1
