@@ -157,7 +157,9 @@ module ce_sched_ingest
           tone_count[a] <= tone_count[a] + 9'd1;
           tone_complete[a] <= (tone_count[a] == 9'(TONES - 1));
         end
-        if (commit | (tone_start_pin & !header_complete) | !(open | commit_pending)) begin
+        // Each partition reports an ingest once, so a header while the
+        // commit is pending keeps the flags of the antennas already done.
+        if (commit | (tone_start_pin & !header_complete & !commit_pending) | !(open | commit_pending)) begin
           done_seen[a] <= 1'b0;
         end else if (stat_ingest_done[a] & (tone_complete[a] | commit_pending)) begin
           done_seen[a] <= 1'b1;

@@ -167,8 +167,10 @@ export ECO_FINAL_FULL_ROUTE = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # The routed repair's stage moves the channel's TopMetal2 strap off the
 # wide strap beside it, in a database built before the floorplan did so,
-# and gives the partitions' scan inputs strong drivers.
-export ECO_PRE_TCL = $(FLOW)/shuksan_ce/channel_strap.tcl $(FLOW)/shuksan_ce/scan_in_drivers.tcl
+# and gives the partitions' scan inputs and long input nets strong drivers.
+export ECO_PRE_TCL = $(FLOW)/shuksan_ce/channel_strap.tcl $(FLOW)/shuksan_ce/scan_in_drivers.tcl \
+	$(FLOW)/shuksan_ce/partition_input_drivers.tcl
+export PARTITION_INPUT_REACH_UM = 500
 
 # finishing
 # No metal fill at the top. The stock fill reads the partitions through
