@@ -353,6 +353,20 @@ R12), whose record gives the figures.
        fails where the fan-in of a table pin reaches a register with an
        asynchronous reset, in CI after placement and in the own checks on
        the routed top.
+   * - D15
+     - A second ``tone_start`` 1 to 4 cycles after a header that left a
+       complete symbol's commit pending cleared the antennas' ingest-done
+       flags. Each partition reports its ingest once, so the commit never
+       came, every partition waited for it, and every later header was
+       dropped with ``overrun`` until a core reset.
+     - high
+     - A header while the commit is pending keeps the flags
+       (``ce_sched_ingest``). No other register of the unit that a header
+       clears belongs to the pending symbol.
+     - Bench run ``broken``, with the second header 1 to 4 cycles after
+       the first and the first 1 to 3 cycles after the last tone, all
+       antennas ending together or one ending 10 cycles early, followed by
+       further symbols.
 
 Findings on the second outline
 ------------------------------

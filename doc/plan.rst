@@ -1165,8 +1165,9 @@ group (section Top level). That change touches only ``rtl/ce_interp.sv``,
 leaves the function as it was, and is the state of ``rtl/`` from R13 to
 R18a. Two faults of the top's own logic, each shown by a failing test,
 were then mended in commit ``42aa30d`` (review rows D13 and D14), in
-``ce_sched_ingest``, ``ce_regs``, ``ce_coef_bank`` and ``shuksan_ce``. The
-partition's RTL is unchanged, and ``rtl/`` has this state from R19 on.
+``ce_sched_ingest``, ``ce_regs``, ``ce_coef_bank`` and ``shuksan_ce``, and
+a third, in ``ce_sched_ingest``, in commit ``12d6fb5`` (review row D15).
+The partition's RTL is unchanged, and ``rtl/`` has this state from R22 on.
 
 .. list-table::
    :header-rows: 1

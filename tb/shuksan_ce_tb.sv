@@ -191,6 +191,7 @@ module shuksan_ce_tb;
     int extra_antenna;
     int stop_offset;
     bit accept;
+    bit replaced;
     bit estimated;
     bit check_data;
     bit programmed;
@@ -825,6 +826,7 @@ module shuksan_ce_tb;
     ev.extra_antenna = -1;
     ev.stop_offset = 0;
     ev.accept = 1;
+    ev.replaced = 0;
     ev.estimated = 1;
     ev.check_data = 1;
     ev.programmed = 0;
@@ -881,7 +883,7 @@ module shuksan_ce_tb;
       end else begin
         events[e].released = events[e].estimated;
       end
-    end else begin
+    end else if (!events[e].replaced) begin
       dropped_count++;
     end
     last_all = 0;
@@ -896,7 +898,8 @@ module shuksan_ce_tb;
     for (int d = 1; d <= last_all + 8; d++) begin
       @(posedge core_clk);
       #(DRIVE_DELAY);
-      if (d == 1)
+      // a header in the next cycle keeps tone_start high
+      if (d == 1 && !(e + 1 < events.size() && events[e + 1].header == events[e].header + 1))
         tone_start = 1'b0;
       // tones go on through a core reset and stop at its release
       if ((core_resets != resets_before && core_rst_n)
@@ -1141,16 +1144,23 @@ module shuksan_ce_tb;
   // the later events with their register writes, class reads and overrun
   // flags, and with counts set the symbol counts after each dropped header
   task automatic run_later(int first, bit counts = 0);
+    int previous;
     actions.delete();
+    previous = first;
     for (int i = first; i < events.size(); i++) begin
       load_class(table_of(events[i].sym), class_of(events[i].sym));
+
+      // a replaced header and the next are both programmed after the header before them
       if (i > first)
-        add_action(events[i-1].header + 3000, ACT_PROGRAM, i, 0);
+        add_action(events[previous].header + 3000, ACT_PROGRAM, i, 0);
+      if (!events[i].replaced)
+        previous = i;
+
       if (events[i].accept && event_enables(i) != 4'b0)
         add_action(events[i].header + 7000, ACT_CLASS, i, 0);
-      if (!events[i].accept)
+      if (!events[i].accept && !events[i].replaced)
         add_action(events[i].header + 5600, ACT_STATUS, i, STATUS_OVERRUN);
-      if (!events[i].accept && counts)
+      if (!events[i].accept && !events[i].replaced && counts)
         add_action(events[i].header + 5601, ACT_SYMBOLS, i, 0);
     end
     program_event(first);
@@ -1510,6 +1520,12 @@ module shuksan_ce_tb;
       late_last_tone('{1, 2, 3});
     else
       late_last_tone('{4, 5});
+
+    // so are those of a replaced header after it
+    if (seed % 2 == 1)
+      replaced_header('{2, 1}, '{4, 3}, '{1, 0});
+    else
+      replaced_header('{2, 3}, '{2, 1}, '{0, 1});
   endtask
 
   // A symbol whose last tone comes x cycles before the next header, with
@@ -1574,6 +1590,86 @@ module shuksan_ce_tb;
                         e, events[e].last_estimate - events[e].last_tone, LATENCY));
       $display("last tone %0d cycles before the next header: event %0d, %0d transfers, the last %0d cycles after its last tone",
                gaps[i], e, events[e].transfers, events[e].last_estimate - events[e].last_tone);
+    end
+  endtask
+
+  // A symbol with tones as in late_last_tone, all antennas ending in the
+  // cycle before the spacing or one of them 10 cycles earlier, is followed
+  // after the gap by a header that another replaces after the delay. The
+  // symbol is committed with its last tone and estimated. The replaced
+  // header is neither counted nor flagged, and the one replacing it is
+  // dropped with overrun, since the symbol still holds its ingest buffers.
+  // The next case, or at the end a symbol within the contract, follows and
+  // is accepted.
+  task automatic replaced_header(int gaps[$], int delays[$], bit early[$]);
+    int full [$];
+    int first;
+    int e;
+    longint t;
+    event_t ev;
+    for (int s = 0; s < symbols; s++)
+      if (enables(s) == 4'b1111)
+        full.push_back(s);
+    if (full.size() == 0) begin
+      error($sformatf("case %s lacks a symbol with every port enabled", case_name));
+      return;
+    end
+
+    // tables before the plan, which starts from the present
+    for (int s = 0; s < symbols; s++)
+      load_class(table_of(s), class_of(s));
+
+    first = events.size();
+    t = cycle + 3000;
+    foreach (gaps[i]) begin
+      int late_symbol;
+      int other;
+      int early_antenna;
+      late_symbol = full[i % full.size()];
+      other = late_symbol;
+      for (int s = symbols - 1; s >= 0; s--)
+        if (s != late_symbol && table_of(s) == table_of(late_symbol))
+          other = s;
+
+      // late tones
+      ev = new_event(late_symbol, t);
+      plan_tones(ev, SPAN - 1, SPACING - SPAN, 200);
+      for (int a = 0; a < 4; a++)
+        ev.last[a] = 16'(SPACING - 1);
+      // A random index into the packed field can be drawn twice, so it is drawn first.
+      if (early[i]) begin
+        early_antenna = $urandom % 4;
+        ev.last[early_antenna] = 16'(SPACING - 11);
+      end
+      events.push_back(ev);
+
+      // The replaced and the dropped header keep the late symbol's table,
+      // because the bench moves the latched select only at an accepted header.
+      e = add_later_event(other, t + SPACING - 1 + gaps[i], 0);
+      events[e].replaced = 1;
+      events[e].stop_offset = 1;
+      e = add_later_event(other, events[e].header + delays[i], 0);
+      t = events[e].header + SPACING;
+    end
+    void'(add_later_event(full[gaps.size() % full.size()], t, 1));
+    ready_mode = READY_HIGH;
+    run_later(first, 1);
+
+    foreach (gaps[i]) begin
+      string ending;
+      e = first + 3*i;
+      ending = early[i] ? "one antenna 10 cycles early" : "every antenna together";
+      if (events[e].last_tone != events[e + 1].header - gaps[i])
+        error($sformatf("event %0d: last tone %0d cycles before the next header, planned %0d",
+                        e, events[e + 1].header - events[e].last_tone, gaps[i]));
+      if (events[e].transfers != 4*PAIRS*ones(event_enables(e)))
+        error($sformatf("event %0d: %0d estimate transfers, expected %0d",
+                        e, events[e].transfers, 4*PAIRS*ones(event_enables(e))));
+      if (events[e].last_estimate - events[e].last_tone > LATENCY)
+        error($sformatf("event %0d: last estimate %0d cycles after the last tone, the limit is %0d",
+                        e, events[e].last_estimate - events[e].last_tone, LATENCY));
+      $display("header %0d cycles after the last tone, replaced %0d cycles later, %s: event %0d, %0d transfers, the last %0d cycles after its last tone",
+               gaps[i], delays[i], ending, e, events[e].transfers, events[e].last_estimate - events[e].last_tone);
     end
   endtask
 
@@ -2449,7 +2545,7 @@ module shuksan_ce_tb;
       "stalls": budget_cycles = 60000 + 8 * (SPACING + 7500);
       "enables": budget_cycles = 70000 + (symbols + 7) * SPACING;
       "registers": budget_cycles = 70000 + ((symbols < 6 ? 6 : symbols) + 4) * SPACING;
-      "broken": budget_cycles = 60000 + 18 * SPACING;
+      "broken": budget_cycles = 60000 + 24 * SPACING;
       "ring": budget_cycles = 90000 + 4 * SPACING;
       "resets": budget_cycles = 70000 + 20 * SPACING;
       "coefficients": budget_cycles = 60000 + (symbols + 2*RACE_PROBES) * SPACING;
