@@ -65,7 +65,10 @@ export MAX_ROUTING_LAYER = TopMetal1
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW)/scan_stitch.tcl
+# The resize stage first gives drivers of partition inputs over 500 um away
+# a stronger master (pre_resize.tcl).
 export PRE_RESIZE_TCL = $(FLOW)/shuksan_ce/pre_resize.tcl
+export PARTITION_INPUT_REACH_UM = 500
 export SCAN_PLAN = core_clk {16 17 18 19 20 21 22} ring_clk {23}
 export SCAN_SYNC_PATTERN = *sync*
 export POST_DETAIL_PLACE_TCL = $(FLOW)/place_repair.tcl
@@ -167,10 +170,8 @@ export ECO_FINAL_FULL_ROUTE = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # The routed repair's stage moves the channel's TopMetal2 strap off the
 # wide strap beside it, in a database built before the floorplan did so,
-# and gives the partitions' scan inputs and long input nets strong drivers.
-export ECO_PRE_TCL = $(FLOW)/shuksan_ce/channel_strap.tcl $(FLOW)/shuksan_ce/scan_in_drivers.tcl \
-	$(FLOW)/shuksan_ce/partition_input_drivers.tcl
-export PARTITION_INPUT_REACH_UM = 500
+# and gives the partitions' scan inputs strong drivers.
+export ECO_PRE_TCL = $(FLOW)/shuksan_ce/channel_strap.tcl $(FLOW)/shuksan_ce/scan_in_drivers.tcl
 
 # finishing
 # No metal fill at the top. The stock fill reads the partitions through

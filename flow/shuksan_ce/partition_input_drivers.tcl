@@ -1,10 +1,12 @@
 # Drivers of the partitions' inputs on long nets take a stronger master
-# before the routed repair. The repair judges these nets on the route it
-# starts from, and its full route then sends some of them round the
-# channels at up to three times their length. In R19b three sdfrbpq_1
-# outputs in the south strip reached u_ant2's pins 700 um away with 488 fF
-# and 3.07 ns of slew after that route, and a buf_4 on the core reset's
-# branch to u_ant2 drove 0.77 pF.
+# before the placement's repair. The full routes send some of these nets
+# round the channels at up to three times their length, where no repair
+# before them sees it. In R19b three sdfrbpq_1 outputs in the south strip
+# reached u_ant2's pins 700 um away with 488 fF and 3.07 ns of slew.
+#
+# The routed repair is no place for this. There the new masters leave their
+# old wires open, and in R22's first stage the antenna repair read them as
+# floating gates and added 449 diodes where 259 served without the change.
 set block [ord::get_db_block]
 set reach [ord::microns_to_dbu $::env(PARTITION_INPUT_REACH_UM)]
 set stronger {
@@ -33,15 +35,15 @@ foreach inst [$block getInsts] {
       if {![$driver isOutputSignal]} continue
       set cell [$driver getInst]
       set master [[$cell getMaster] getName]
-      if {[dict exists $stronger $master] && [$cell getName] ni $resize} {
-        lappend resize [$cell getName] [dict get $stronger $master]
+      if {[dict exists $stronger $master] && ![dict exists $resize [$cell getName]]} {
+        dict set resize [$cell getName] [dict get $stronger $master]
       }
     }
   }
 }
 
-utl::info FLW 867 "[expr {[llength $resize] / 2}] drivers to a stronger master, on $long partition input pins over $::env(PARTITION_INPUT_REACH_UM) um away"
-if {[llength $resize]} {
-  set ::env(ECO_RESIZE) $resize
-  source $::env(PROJECT)/flow/resize_cells.tcl
+# Detailed placement legalizes the new masters with every other cell.
+dict for {name master} $resize {
+  replace_cell $name $master
 }
+utl::info FLW 867 "[dict size $resize] drivers to a stronger master, on $long partition input pins over $::env(PARTITION_INPUT_REACH_UM) um away"

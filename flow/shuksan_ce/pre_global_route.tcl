@@ -10,23 +10,6 @@ proc detailed_placement {args} {
   detailed_placement_stock {*}$args
 }
 
-# The stage repairs setup alone, and hold waits for the routed repair. The
-# global route sends the clock net of u_ant1's pin round the channels and
-# put its clock 1.6 ns late at the fast corner against the extracted route
-# (R19), so the stage's hold repair strung up to eight delay cells on 208 of
-# u_ant1's inputs, which then failed setup on the extraction.
-rename repair_timing_helper repair_timing_helper_stock
-proc repair_timing_helper {args} {
-  if {"-hold" in $args} {
-    utl::info FLW 866 "hold repair waits for the routed repair"
-    return
-  }
-  if {"-setup" ni $args} {
-    lappend args -setup
-  }
-  repair_timing_helper_stock {*}$args
-}
-
 # long clock nets
 source [file join [file dirname [info script]] .. clock_drivers.tcl]
 detailed_placement
