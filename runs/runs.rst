@@ -549,3 +549,22 @@ Routed figures are sign-off's, on its own extraction.
        the capacitance limit; only sign-off's slack and electrical checks
        run
      - 2,908.80 x 1,897.56 um, 1.53:1
+   * - R22p
+     - ``ce_antenna``
+     - R21p's build signed off again with the RTL of commit ``12d6fb5``,
+       three jobs beside R22's top
+     - +0.435
+     - 0.0
+     - +0.059
+     - DRC clean; SIGNOFF PASS, 29 checks passed, the lock alone
+     - 1,429.44 x 635.04 um, 228,014 um2 of cells
+   * - R22
+     - ``shuksan_ce``
+     - commit ``12d6fb5``, twelve threads, hold left to the routed
+       repair; first routed repair stage
+     - -0.24 read by the stage, on the flow's extraction
+     -
+     - -0.41 read by the stage, on the flow's extraction
+     - first route 3 violations; the stage's full route 330 after 20
+       iterations; not signed off
+     - 2,908.80 x 1,897.56 um, 1.53:1
