@@ -101,7 +101,9 @@ Figures are the flow's own, at the first routed repair stage.
 What failed or went unchecked
 -----------------------------
 
-R22's top was not signed off, and no sign-off check ran on it. The change
+R22 was stopped in the stage's next route, after 76 further diodes, at
+312 violations in its 16th iteration. Its top was not signed off, and no
+sign-off check ran on it. The change
 of commit ``6daa1c7`` has run only through the placement, on R22's global
 placement and in CI. Whether the stronger drivers keep the long nets into
 the partitions within the electrical limits after the full routes is not
