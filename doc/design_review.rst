@@ -363,10 +363,10 @@ R12), whose record gives the figures.
      - A header while the commit is pending keeps the flags
        (``ce_sched_ingest``). No other register of the unit that a header
        clears belongs to the pending symbol.
-     - Bench run ``broken``, with the second header 1 to 4 cycles after
-       the first and the first 1 to 3 cycles after the last tone, all
-       antennas ending together or one ending 10 cycles early, followed by
-       further symbols.
+     - Bench run ``broken``, whose two seeds hold four cases. Together
+       they put the second header 1 to 4 cycles after the first and the
+       first 1 to 3 cycles after the last tone, with all antennas ending
+       together or one 10 cycles early, and further symbols follow.
 
 Findings on the second outline
 ------------------------------
