@@ -320,6 +320,9 @@ if {[info exists ::env(ECO_FINAL_REPAIR)] && $::env(ECO_FINAL_REPAIR)} {
     report_worst_slack -min
     if {($pass > 1 || [info exists ::env(ECO_CHECK_FIRST)]) && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && ![llength [electrical_violators]]} {
       utl::info FLW 847 "the route meets setup, hold, slew and capacitance"
+      if {$pass == 1} {
+        set ::route_untouched 1
+      }
       break
     }
 

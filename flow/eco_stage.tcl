@@ -32,4 +32,12 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
   error "the repaired route leaves nets unrouted"
 }
-write_db $::env(RESULTS_DIR)/5_2_route.odb
+# A stage that found nothing to repair leaves the routed database as it
+# read it. Its extraction dropped the router's minimum-area patches, and
+# R23's second stage wrote them away (8,896 Metal2 minimum-area marks at
+# sign-off).
+if {[info exists ::route_untouched]} {
+  utl::info FLW 868 "the routed database is left as it was"
+} else {
+  write_db $::env(RESULTS_DIR)/5_2_route.odb
+}
