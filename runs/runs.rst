@@ -568,3 +568,15 @@ Routed figures are sign-off's, on its own extraction.
      - first route 3 violations; the stage's full route 330 after 20
        iterations; not signed off
      - 2,908.80 x 1,897.56 um, 1.53:1
+   * - R23
+     - ``shuksan_ce``
+     - commit ``6daa1c7``, twelve threads, on R21p's build; both routed
+       repair stages, the second finding nothing to repair
+     - +0.20 read by the second stage, on the flow's extraction; sign-off's
+       slack check passes
+     -
+     - +0.04 read by the second stage; sign-off's slack check passes
+     - first route 2 violations, the stage's route 2 marks of scan pins;
+       sign-off's routing check fails on minimum-area marks that the
+       second stage's write dropped; sign-off did not end
+     - 2,908.80 x 1,897.56 um, 1.53:1
