@@ -60,15 +60,21 @@ of hold and found nothing to repair.
 Sign-off
 --------
 
-Sign-off ran on twelve jobs with ``--record``, and the session ended
-before it did. Slack, electrical limits, corners, clocks, crossings,
-equivalence, the bench and the other checks that had ended passed, and
-the routing check failed. The second stage extracts the route before it
+Sign-off ran on twelve jobs with ``--record`` and failed, 26 checks
+passing. Slack (setup +0.198 ns, hold +0.015 ns), electrical limits,
+corners, clocks, crossings, equivalence, the rtl check, the bench,
+coverage, gate simulation, mutants, power and IR drop passed. The
+routing check failed. The second stage extracts the route before it
 decides that nothing needs repair, the extraction drops the router's
 minimum-area patches, and the stage then wrote the database. Sign-off
 found 8,896 Metal2, 701 Metal3 and 140 Metal4 minimum-area marks, as well
 as 7 Metal2 spacing marks inside ``u_dse``, the Metal3 mark of
-``scan_in[10]`` and one Metal4 mark at ``near_cfg_port_enable[15]``.
+``scan_in[10]`` and one Metal4 mark at ``near_cfg_port_enable[15]``. The
+DRC marked the same spacing and width places and 5,980 TopMetal1 and
+8,148 TopMetal2 filler spacings (TM1Fil.c, TM2Fil.c), whose cause is not
+known. The LVS and levels checks failed because the partition's sign-off
+had run in R22's folder, not in this one, so nothing in the run showed
+``ce_antenna``'s GDS clean.
 Since commit ``e78fd72`` a stage that finds nothing to repair leaves the
 routed database as it read it. The first stage's database, kept as
 ``5_2_route_before_eco.odb``, holds the route that the fix keeps.
@@ -81,7 +87,12 @@ routed database as it read it. The first stage's database, kept as
    FAIL  routing      5 of 11 items passed, 2125 s
            fail rules/Min_Area/Metal2: 8896 in .../routing/violations.txt: _00064_ at 222.720 161.700 um, ...
            fail rules/Metal_Spacing/Metal2: 7 in .../routing/violations.txt: u_dse/_03032_ at 1544.158 299.227 um, ...
-   PASS  bench        16 of 16 items passed, 2196 s
+   FAIL  drc          3 of 8 items passed, 2725 s
+           fail rule/TM1Fil.c: 5980 of '5.23. TM1Fil.c : Min. TopMetal1:filler space to TopMetal1 is 3.0 um' at (1510.19, 901.66) ...
+   ERROR lvs          11 of 12 items passed, 2331 s
+           error inside/ce_antenna: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+   figures: ... power_mw=35.473 period_ns=7.142 setup_slack_ns=0.1983 hold_slack_ns=0.01474 ...
+   SIGNOFF FAIL shuksan_ce (not signed off): 26 passed; failed: routing, drc, lvs, levels; not applicable: frozen, rebuilt, faults, record
 
 The own layout checks ran beside sign-off and passed: the four-state
 check, the probes, floorplan and pins, scan shift of both levels (4 and 24
@@ -118,18 +129,19 @@ Figures of the first routed repair stage are the flow's own.
      - 2 from the seventh iteration
    * - Top sign-off
      - not run
-     - not ended; routing fails on the second stage's write
+     - SIGNOFF FAIL, 26 passed; routing, DRC, LVS and levels fail
 
 What failed or went unchecked
 -----------------------------
 
-R23's sign-off did not end, so its verdict, DRC, LVS, IR drop, power,
-gate simulation, mutants and the rtl check are not known, and the record
-in ``runs/signoff.csv`` was not written. Flat timing and the clock check,
-which read sign-off's parasitics, were not run. The routing check fails
-on the second stage's database. Whether the first stage's database, with
-the router's patches, passes it, and whether the 7 Metal2 spacing marks
-in ``u_dse`` and the mark at ``near_cfg_port_enable[15]`` are on it too,
-is not known. The fix of the second stage has run only on a copy of that
-database, where the stage left it unchanged. Both levels still want one
+The figures that sign-off wrote to the record were not kept, and
+``runs/signoff.csv`` still holds R19b's. Its power figure, 35.47 mW
+against R19b's 96.16 mW, is not explained. Flat timing and the clock
+check, which read sign-off's parasitics, were not run. The cause of the
+TopMetal filler spacing marks is not known. Whether the first stage's
+database, with the router's patches, passes the routing check, and
+whether the 7 Metal2 spacing marks in ``u_dse`` and the mark at
+``near_cfg_port_enable[15]`` are on it too, is not known. The fix of the
+second stage has run only on a copy of that database, where the stage
+left it unchanged. Both levels still want one
 ``make signoff`` from a clean checkout.

@@ -572,11 +572,11 @@ Routed figures are sign-off's, on its own extraction.
      - ``shuksan_ce``
      - commit ``6daa1c7``, twelve threads, on R21p's build; both routed
        repair stages, the second finding nothing to repair
-     - +0.20 read by the second stage, on the flow's extraction; sign-off's
-       slack check passes
+     - +0.198
      -
-     - +0.04 read by the second stage; sign-off's slack check passes
+     - +0.015
      - first route 2 violations, the stage's route 2 marks of scan pins;
-       sign-off's routing check fails on minimum-area marks that the
-       second stage's write dropped; sign-off did not end
+       SIGNOFF FAIL, 26 passed, on routing (minimum-area marks that the
+       second stage's write dropped), DRC, and LVS and levels, since the
+       partition was signed off in another folder
      - 2,908.80 x 1,897.56 um, 1.53:1
