@@ -407,7 +407,10 @@ of the merged GDS judges them.
 The top's own area has no metal fill, because the stock fill read the
 partitions through their abstract and placed fill onto their wiring (R09).
 Fill of the top's area is left to the chip assembly. The partitions are
-filled in their own flow.
+filled on Metal1 to Metal5 in their own flow. They carry no TopMetal1 or
+TopMetal2 fill, since the top's buses and straps cross them on those
+layers, so the chip assembly fills both TopMetal layers over the whole
+block.
 
 Estimates
 ---------

@@ -99,3 +99,4 @@ export ECO_SLOW_CAPACITANCE = 1.12
 
 # finishing
 export USE_FILL = 1
+export PRE_DENSITY_FILL_TCL = $(FLOW)/ce_antenna/fill_layers.tcl
