@@ -67,15 +67,24 @@ route: cts
 # The top's routed repair runs as stages of one pass each on the routed
 # database read back from disk. Run in the route stage's own session, the
 # full routes of R17's two passes ended with 8 and 32 violations, where
-# the nine full routes of R16 to R16f, each from disk, ended with none. The
-# marker keeps a later make from repairing the same route again.
+# the nine full routes of R16 to R16f, each from disk, ended with none.
+# Rounds of notch patches follow at the places that the router's last
+# route left marked, until a round finds nothing. The marker keeps a later
+# make from repairing the same route again.
 ROUTED_REPAIR_STAGES = $(if $(filter shuksan_ce,$(BLOCK)),2,0)
+PATCH_ROUNDS = 4
 REPAIRED = $(RESULTS)/5_4_repaired
 
 final: route
 	if [ $(ROUTED_REPAIR_STAGES) -gt 0 ] && ! [ $(REPAIRED) -nt $(RESULTS)/5_2_route.odb ]; then \
 		for stage in $$(seq $(ROUTED_REPAIR_STAGES)); do \
 			$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/eco_stage.tcl RUN_LOG_NAME_STEM=5_4_eco_$$stage ECO_STAGE_PASSES=1 || exit 1; \
+		done; \
+		for round in $$(seq $(PATCH_ROUNDS)); do \
+			$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/route_patch.tcl RUN_LOG_NAME_STEM=5_5_route_patch_$$round || exit 1; \
+			grep -q "FLW-0873]" $(WORK)/logs/5_5_route_patch_$$round.log || { echo "notch patch round $$round did not finish"; exit 1; }; \
+			grep -q "FLW-0873] 0 patches" $(WORK)/logs/5_5_route_patch_$$round.log && break; \
+			[ $$round -lt $(PATCH_ROUNDS) ] || { echo "notch patches still found after $(PATCH_ROUNDS) rounds"; exit 1; }; \
 		done; \
 		touch $(REPAIRED); \
 	fi
