@@ -16,16 +16,16 @@ ce_antenna,timed_endpoints,8446
 ce_antenna,wire_length_um,701548
 shuksan_ce,bench_latency_cycles,7418
 shuksan_ce,bench_symbol_cycles,12500
-shuksan_ce,cell_area_um2,939386
+shuksan_ce,cell_area_um2,922004
 shuksan_ce,core_area_um2,5.41585e+06
 shuksan_ce,die_area_um2,5.51962e+06
-shuksan_ce,excepted_endpoints,4266
+shuksan_ce,excepted_endpoints,4238
 shuksan_ce,exceptions,30
-shuksan_ce,hold_slack_ns,-0.002372
+shuksan_ce,hold_slack_ns,0.01474
 shuksan_ce,max_delays_ns,7
 shuksan_ce,period_ns,7.142
-shuksan_ce,power_mw,96.1625
-shuksan_ce,setup_slack_ns,0.058006
-shuksan_ce,synth_cells,52267
-shuksan_ce,timed_endpoints,41818
-shuksan_ce,wire_length_um,3.7489e+06
+shuksan_ce,power_mw,95.4397
+shuksan_ce,setup_slack_ns,0.198298
+shuksan_ce,synth_cells,52194
+shuksan_ce,timed_endpoints,41804
+shuksan_ce,wire_length_um,3.58445e+06
