@@ -31,7 +31,7 @@ SLOW_LIBS_shuksan_ce = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow
 	$(BUILD)/ihp/sram/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
 	$(PARTITION_VIEWS)/ce_antenna_slow.lib
 
-.PHONY: setup synth floorplan place cts route final eco drc-patch abstract floorplan-check early pictures power-sources sky130 signoff own-checks layout-checks timing-checks table-resets antenna-strict handoff clean-block ci
+.PHONY: setup synth floorplan place cts route final eco drc-patch abstract floorplan-check early pictures power-sources sky130 signoff own-checks layout-checks timing-checks table-resets antenna-strict seam-drc handoff clean-block ci
 
 setup: $(BUILD)/ihp/setup.mk
 
@@ -221,6 +221,7 @@ layout-checks:
 	ODB=$(BUILD)/ce_antenna/results/6_final.odb $(OPENROAD) tests/antenna/port_diodes.tcl
 	$(MAKE) --no-print-directory table-resets
 	$(MAKE) --no-print-directory antenna-strict
+	$(MAKE) --no-print-directory seam-drc
 
 timing-checks:
 	sta -no_init -exit tests/flat_timing/flat_timing.tcl
@@ -240,6 +241,12 @@ antenna-strict:
 		tests/antenna/strict.sh $(BUILD)/$$block/results/6_final.gds $$block $(BUILD)/antenna-strict/$$block || status=1; \
 	done; \
 	exit $$status
+
+# the kit's TopMetal and metal filler decks on the top's merged GDS, since
+# sign-off's DRC of the top leaves out the partitions that it signed off
+SEAM_GDS ?= $(BUILD)/shuksan_ce/results/6_final.gds
+seam-drc:
+	SEAM_CORES=$(NUM_CORES) tests/seam/run.sh $(SEAM_GDS) $(BUILD)/seam-drc
 
 # hand-off views of both levels under build/handoff. The partition's views
 # are written again from its routed database, since CI writes those in
