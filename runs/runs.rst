@@ -580,3 +580,41 @@ Routed figures are sign-off's, on its own extraction.
        second stage's write dropped), DRC, and LVS and levels, since the
        partition was signed off in another folder
      - 2,908.80 x 1,897.56 um, 1.53:1
+   * - R24p
+     - ``ce_antenna``
+     - release run from a clean checkout at commit ``ed87c39``, twelve
+       threads; no TopMetal fill
+     - +0.435
+     - 0.0
+     - +0.059
+     - DRC clean; SIGNOFF PASS, 30 checks passed
+     - 1,429.44 x 635.04 um, 228,014 um2 of cells
+   * - R24
+     - ``shuksan_ce``
+     - release run at commit ``ed87c39``, twelve threads; the second
+       routed repair stage left the database as it was
+     - +0.198
+     -
+     - +0.015
+     - SIGNOFF FAIL, 28 passed, on a Metal3 notch of ``scan_in[10]`` at
+       its pin (routing and DRC) and on the record of R19b's figures
+     - 2,908.80 x 1,897.56 um, 1.53:1
+   * - R25p
+     - ``ce_antenna``
+     - release run from a clean checkout at commit ``f218119``, twelve
+       threads; layout identical to R24p's
+     - +0.435
+     - 0.0
+     - +0.059
+     - DRC clean; SIGNOFF PASS, 30 checks passed
+     - 1,429.44 x 635.04 um, 228,014 um2 of cells
+   * - R25
+     - ``shuksan_ce``
+     - the same release run, with two rounds of notch patches after the
+       routed repair, signed off at commit ``dc008fc``
+     - +0.198
+     -
+     - +0.015
+     - DRC and LVS clean, TopMetal and filler decks clean flat; SIGNOFF
+       PASS, 31 checks passed; every own check passes
+     - 2,908.80 x 1,897.56 um, 1.53:1
