@@ -211,9 +211,9 @@ What failed or went unchecked
 R25's clone was moved from commit ``f218119`` to ``dc008fc`` between the
 partition's sign-off and the top's, so no single clean checkout ran all
 of it. The two commits differ only in ``runs/signoff.csv``, the partition's
-and the top's logs of both runs match up to the patches, and a clean
-``make signoff`` at ``dc008fc`` is expected to repeat R25, but it was not
-run.
+and the top's logs of both runs match up to the patches. R26 later ran
+the whole target from one clean checkout, at commit ``6b2adf9``, and
+gave the same figures.
 
 Sign-off left out the kit's extra DRC rules and the density rules on both
 levels, and notes that the partition's inputs were not checked for

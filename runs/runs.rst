@@ -618,3 +618,22 @@ Routed figures are sign-off's, on its own extraction.
      - DRC and LVS clean, TopMetal and filler decks clean flat; SIGNOFF
        PASS, 31 checks passed; every own check passes
      - 2,908.80 x 1,897.56 um, 1.53:1
+   * - R26p
+     - ``ce_antenna``
+     - release run from a clean checkout at commit ``6b2adf9``, twelve
+       threads; layout identical to R25p's
+     - +0.435
+     - 0.0
+     - +0.059
+     - DRC clean; SIGNOFF PASS, 29 checks passed, lock not applicable in
+       the clone
+     - 1,429.44 x 635.04 um, 228,014 um2 of cells
+   * - R26
+     - ``shuksan_ce``
+     - the same release run, at one commit from build to the own checks
+     - +0.198
+     -
+     - +0.015
+     - DRC and LVS clean, seam decks clean; SIGNOFF PASS, 30 checks
+       passed, lock not applicable in the clone; every own check passes
+     - 2,908.80 x 1,897.56 um, 1.53:1
