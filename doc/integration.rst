@@ -13,8 +13,8 @@ and two coefficient tables. It is configured over the SoC's control ring.
 Its ports and registers are specified in the Shuksan-CE interface, and its
 design in the Shuksan-CE plan.
 
-Both levels are signed off in the release build, R25 with its partition
-R25p. Its figures are listed in the Shuksan-CE README, section Targets and
+Both levels are signed off in the release build, R26 with its partition
+R26p. Its figures are listed in the Shuksan-CE README, section Targets and
 results, and its open items in ``signoff/pending``.
 
 The plan derives the die of the release build as 2,908.80 by 1,897.56 um
@@ -23,12 +23,12 @@ build are given in the shuksan_ce port record, and those of the partition
 in the ce_antenna port record. Both records are regenerated from each
 routed database by ``flow/port_record.tcl`` (``make port-record``), and
 ``make handoff`` writes them again beside the views. The records in the
-repository are those of R25 and of R25p, the partition inside it.
+repository are those of R26 and of R26p, the partition inside it.
 
-.. figure:: ../runs/r25_shuksan_ce_routed.png
-   :alt: routed top level of R25
+.. figure:: ../runs/r26_shuksan_ce_routed.png
+   :alt: routed top level of R26
 
-   The routed top level of R25, with the strip along the south edge and
+   The routed top level of R26, with the strip along the south edge and
    the two coefficient tables at its east end.
 
 Clocks
@@ -48,7 +48,7 @@ mode. The constraints define no other clock. The gated clocks behind the
      - Drives
      - Enters
      - Layer
-     - R25 position (um)
+     - R26 position (um)
    * - ``core_clk``
      - 7.142 ns (140 MHz)
      - 40 ns (25 MHz)
@@ -273,10 +273,10 @@ both levels list the scan ports as inserted by the layout stage, with
      - ``ring_clk``
      - the top's ring-side registers
 
-A chain holds at most 1,000 flops. In R25 each partition chain holds 305
+A chain holds at most 1,000 flops. In R26 each partition chain holds 305
 flops, and the longest chain at the top's ports 858. The scan shift
 simulation (``tests/scan/scan_shift.py``) passed through every chain of the
-final netlists of both levels in R25p and R25.
+final netlists of both levels in R26p and R26.
 
 ``test_mode`` and ``scan_en`` are static inputs on the west edge, and the
 scan ports ``scan_in[23:0]`` and ``scan_out[23:0]`` follow them northwards
@@ -349,11 +349,11 @@ is not part of this budget.
    * - Static IR drop, worst rail
      - 0.13%
      - 0.26%
-     - R25p, R25
+     - R26p, R26
    * - Power in the sustained workload, sign-off's typical corner
      - 14.99 mW each
      - 95.44 mW in all
-     - R25p, R25
+     - R26p, R26
 
 The release build's figures are in its run record and in the runs table
 (Runs).
